@@ -1,0 +1,319 @@
+Nampula-DRU specification
+=========================
+
+Nampula-DRU registers depth to color. It sits between the depth receiver and
+the color ISP of the RGB-D camera SoC and gives the ISP one depth value for
+every color pixel, with no holes. Both streams arrive rectified to a common
+row grid, so the epipolar line of each color pixel is its own row in the depth
+image. The block converts each depth row to disparity, stores the row once in
+every search lane, searches it by fixed-point iteration for every color
+pixel, converts the winning disparity back to millimeters and sends the rows
+to the ISP in raster order.
+
+The block is one flat hard macro on IHP SG13G2, clocked by ``clk_core`` at
+133 MHz (7.52 ns). It has four search lanes and eight
+RM_IHPSG13_1P_256x48_c2_bm_bist macros, about 31,000 standard cells in all.
+What is seen at the ports is given in :doc:`interface`. This page gives the
+algorithm, the units, the schedule and the budgets behind it.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   s_depth_ --> dru_config --> dru_reciprocal (z to d) --> writer FIFO --> dru_row_writer
+                    |                                                          |
+                    |                      write bus, two registered hops      v
+                    |                 +--------------+--------------+-------------+
+                    v                 v              v              v             v
+             dru_row_control ---> dru_lane 0     dru_lane 1     dru_lane 2    dru_lane 3
+                ^      |           (2 macros)    (2 macros)     (2 macros)    (2 macros)
+   color_frame -+      |              |              |              |             |
+   color_line  -+      v              v              v              v             v
+                   row records --> dru_output: lane FIFOs, raster merge, dru_reciprocal
+                                   (d to z), output FIFO, skid buffer --> m_isp_
+
+============================= ==================== ====================================================
+Unit                          Module               Job
+============================= ==================== ====================================================
+configuration                 ``dru_config``       depth port register, configuration words, shadow and
+                                                   active sets, dropping while unpaired, converter credits
+depth converter               ``dru_reciprocal``   d = round(K / z), one word a cycle, no stall
+row writer                    ``dru_row_writer``   writer FIFO, packs four disparities a word, pads rows,
+                                                   drives the write bus
+row control                   ``dru_row_control``  bank states, frame pairing, line requests, row dispatch
+search lane (4)               ``dru_lane``         every fourth column of a row, three seeds a pixel
+SRAM wrapper (8)              ``dru_sram``         RM_IHPSG13_1P_256x48_c2_bm_bist, BIST pins tied off
+output stage                  ``dru_output``       lane result FIFOs, raster merge, output converter,
+                                                   output FIFO, skid buffer
+clock gate                    ``dru_clock_gate``   sg13g2_slgcp_1, test enable on ``scan_en``
+reset synchronizer            ``dru_reset_sync``   two flops, bypassed in ``test_mode``
+============================= ==================== ====================================================
+
+``LANES`` sets the lane count (2 to 4, planned 4) and the macro count at
+2 x ``LANES``. Lane i takes the columns x with x mod ``LANES`` = i.
+
+Search
+------
+
+Each depth row is held as disparities D[0] to D[W-1], where W is the row
+width of its frame. For column x a seed starting from disparity d0 runs
+exactly four iterations:
+
+.. code-block:: text
+
+   step(d)  = clamp((16x + s*d + 8) >> 4, 0, W-1)     s = +1 (SHIFT_DIR 0) or -1 (SHIFT_DIR 1)
+   p0       = step(d0)
+   for j in 0..3:
+       dj     = D[pj]
+       pj+1   = step(dj)
+       if not converged and |pj+1 - pj| <= 1:
+           converged = true, candidate = dj
+   final    = d3
+
+The shift is arithmetic, so the position and not the disparity is rounded
+half up, and both directions round a tie toward the larger column. For
+example x = 100, d = 40 (2.5 columns) gives 102 with SHIFT_DIR 0 and 98 with
+SHIFT_DIR 1.
+
+Every pixel starts three seeds: the minimum disparity, the maximum disparity,
+and the lane's previous result (the winner of column x - ``LANES``, or the
+minimum disparity for the lane's first column of a row). The winner is the
+largest candidate among the seeds that converged, or the largest final
+disparity if none converged. A converged seed keeps reading, so every pixel
+takes the same time.
+
+Rows, banks and requests
+------------------------
+
+Each lane holds two macros, bank 0 and bank 1. Each macro holds one row of up
+to 1,024 disparities, four to a 48-bit word: word w holds columns 4w to
+4w + 3, column 4w + k in bits 12k + 11 to 12k. Every row is written into the
+same bank of every lane, and rows go to bank 0 and bank 1 in turn.
+
+Row control keeps, for each bank, a state (free, writing, stored, searching),
+the row's descriptor (K, minimum and maximum disparity, width, direction), its
+depth frame tag and a drop flag. A row becomes stored only after its last word
+has left the second write hop. A searching bank becomes free only after every
+lane has issued its last read of the row. Banks are stored and searched in the
+order in which they were written.
+
+Line requests are counted in two request slots, the older and the current
+color frame. Each slot holds the color frame tag, the outstanding line count
+(11 bits), a first-line flag, a zero flag and the width for rows of zeros.
+Frame tags are two bits wide. The pairing rules of :doc:`interface` keep
+depth and color within one frame of each other, so a tag one below the head
+request's tag is older, one above is newer, and two apart does not occur.
+
+Row control serves the oldest outstanding request (the head) and decides, at
+most once a cycle, what to do with the oldest occupied bank:
+
+============================================================ ================================================
+Condition                                                    Action
+============================================================ ================================================
+bank stored, drop flag set, or tag older than the head       free the bank unsearched
+(or older than the current color frame with no request)
+head has its zero flag set                                   send a row of zeros for the head
+bank stored, tag equal to the head's                         send the row to the lanes and the output stage
+bank tag newer than the head's, or no bank occupied and      send a row of zeros for the head
+the writer has started a newer depth frame
+otherwise                                                    wait
+============================================================ ================================================
+
+A row goes out only when every lane can take it and the output stage has a
+free row record. At a ``color_frame`` the current slot becomes the older slot
+and a new current slot opens, unless the block re-pairs. While re-pairing, no
+slot opens and the remaining requests carry the zero flag.
+
+Pairing states
+--------------
+
+=================== ============================================ ============================================
+State               Depth port                                   Color pulses
+=================== ============================================ ============================================
+``WAIT_COLOR``      pixels dropped, configuration words taken    a ``color_frame`` with no outstanding
+                                                                 request moves to ``WAIT_DEPTH``
+``WAIT_DEPTH``      pixels dropped up to the next frame start,   ignored
+                    which is marked as the pairing start and
+                    passed on
+``WAIT_FIRST``      rows of depth frame 0 stored                 the next ``color_frame`` opens color frame
+                                                                 0 and moves to ``RUN``
+``RUN``             normal                                       requests counted; a re-pairing
+                                                                 ``color_frame`` returns to ``WAIT_COLOR``
+=================== ============================================ ============================================
+
+The pairing start travels with its pixel through the converter, so rows that
+were in flight before it can be told apart. Row control moves to
+``WAIT_FIRST`` when the writer begins the row that carries it, and marks
+every other row begun outside ``RUN`` and ``WAIT_FIRST`` for dropping. Tags
+restart at 0 on the pairing start.
+
+Units and their ports
+---------------------
+
+Every unit is clocked by ``clk`` (``clk_core`` at the top) and reset by
+``rst_n``, the synchronized reset, asynchronously. Signals between units are
+registered at the sender. A pulse is one cycle high.
+
+**dru_reciprocal**
+
+====================== ===== ============================================================
+Port                   Dir   Meaning
+====================== ===== ============================================================
+``in_valid``           in    a word enters
+``in_num``             in    ``NUM_W`` bits, K
+``in_den``             in    ``DEN_W`` bits, z or d
+``in_side``            in    ``SIDE_W`` bits, carried unchanged
+``out_valid``          out   exactly ``LATENCY`` cycles after ``in_valid``
+``out_quo``            out   ``Q_W`` bits: 0 if the divisor is 0, 2^Q_W - 1 if
+                             2K + den >= 2 * 2^Q_W * den, else floor((2K + den) / 2den)
+``out_side``           out   ``in_side`` of the same word
+====================== ===== ============================================================
+
+It is a restoring divider with ``BITS_PER_STAGE`` quotient bits a stage and
+``LATENCY`` = ``Q_W`` / ``BITS_PER_STAGE`` + 2 (an input register and the
+saturation stage). It has no stall: a word that enters leaves ``LATENCY``
+cycles later. The depth converter has ``NUM_W`` 24, ``DEN_W`` 16, ``Q_W`` 12.
+The output converter has ``NUM_W`` 24, ``DEN_W`` 12, ``Q_W`` 16.
+
+**dru_lane** (parameters ``LANE``, ``LANES``)
+
+======================== ===== =================================================================
+Port                     Dir   Meaning
+======================== ===== =================================================================
+``scan_en``              in    holds the macros inactive
+``wr_en``                in    write bus after the first hop
+``wr_bank``              in    bank written
+``wr_addr[7:0]``         in    word address
+``wr_data[47:0]``        in    four disparities
+``row_push``             in    pulse: next row offered; only when the lane's next-row register
+                               is empty
+``row_bank``             in    bank of that row
+``row_width_m1[9:0]``    in    width minus one
+``row_disp_min[11:0]``   in    minimum disparity
+``row_disp_max[11:0]``   in    maximum disparity
+``row_dir``              in    shift direction
+``row_taken``            out   pulse: the offered row became the lane's next row of work
+``bank_done``            out   pulse: the lane has issued its last read of a row (at once for
+                               a row in which the lane has no column)
+``bank_done_bank``       out   the bank of that row
+``res_valid``            out   pulse: the winner of the lane's next column
+``res_disp[11:0]``       out   winning disparity
+``res_credit``           in    pulse: the output stage freed one of the lane's four result
+                               slots
+======================== ===== =================================================================
+
+The lane registers the write bus a second time (the second hop) next to its
+macros. Each macro has its own enable, and its address comes from the write
+bus while the bank is being written and from the search otherwise. The lane
+starts a pixel only with a result credit, so a started pixel always
+completes. It keeps a one-entry next-row register, so the next row's first
+seeds start in the last period of the row before, with no gap.
+
+**dru_output** (parameter ``LANES``)
+
+======================== ===== =================================================================
+Port                     Dir   Meaning
+======================== ===== =================================================================
+``rec_push``             in    pulse: a row record, in request order
+``rec_zero``             in    the row is all zeros (no lane takes part)
+``rec_first``            in    first row of a color frame (``m_isp_tuser``)
+``rec_width_m1[9:0]``    in    width minus one
+``rec_k[23:0]``          in    K for the output converter
+``rec_credit``           out   pulse: a row record slot was freed (four slots)
+``res_valid[LANES]``     in    lane results
+``res_disp[LANES][12]``  in    lane results
+``res_credit[LANES]``    out   pulse: one result of that lane was taken
+``m_isp_*``              out   ISP stream (``m_isp_tready`` in)
+======================== ===== =================================================================
+
+For a searched row the merge takes column x from lane x mod ``LANES``, for
+x = 0 to W - 1. Every merged word enters the output converter only with a
+credit for the output FIFO, and the FIFO feeds a two-entry skid buffer, which
+is the only logic that ``m_isp_tready`` reaches.
+
+**Wrappers.** ``dru_sram`` (``clk``, ``scan_en``, ``men``, ``wen``, ``ren``,
+``addr[7:0]``, ``din[47:0]``, ``dout[47:0]``) holds ``A_MEN`` low while
+``scan_en`` is high, ties the BIST pins inactive, ``A_DLY`` high and ``A_BM``
+to all ones. ``dru_clock_gate`` (``clk``, ``enable``, ``scan_en``, ``gclk``)
+is one sg13g2_slgcp_1. ``dru_reset_sync`` (``clk``, ``rst_n``, ``test_mode``,
+``rst_sync_n``) is two flops with asynchronous clear, bypassed in
+``test_mode``.
+
+Lane schedule
+-------------
+
+A lane reads one macro every cycle on a 12-slot period. In period n it
+finishes the previous-result seed of its pixel n and runs the minimum and
+maximum seeds of its pixel n + 1 (or of the first pixel of the next row):
+
+==== === === === === === === === === === === === ===
+Slot 0   1   2   3   4   5   6   7   8   9   10  11
+==== === === === === === === === === === === === ===
+Read P   m   P   M   P   m   P   M   m   M   m   M
+==== === === === === === === === === === === === ===
+
+P is the previous-result seed, m the minimum seed and M the maximum seed.
+A read in slot s is evaluated in slot s + 1, so the minimum seed keeps its next
+address for two cycles after slot 2 and one after slot 6, and the maximum seed
+two after slot 4. The minimum and maximum results of pixel n (converged flag,
+candidate, final) are folded into one held register in slot 1, before those
+seed registers are reused. The last read of P is evaluated in slot 7, so all
+candidates of pixel n are known after slot 8. Slots 9 to 11 choose the winner
+and the start position of P for pixel n + 1, which reads in slot 12.
+
+The recurrence takes two cycles:
+
+* First cycle: the macro holds the address presented at the edge, and both
+  banks' read data are registered at the DOUT pins.
+* Second cycle: the data passes the bank select, the 4:1 disparity select on
+  the position's low two bits, the 12-bit add, the clamp and the convergence
+  compare, the next-address mux and the macro's own address mux.
+
+The convergence compare feeds only the candidate registers, never the
+address. Seed start positions are computed ahead in their own registers.
+
+Flow control
+------------
+
+No pipeline stalls from a port. Stalls travel as registered credit counts:
+
+* The depth port takes a word only with a free slot in the writer FIFO, counted
+  from the port through the converter. The writer FIFO holds at least the
+  converter latency plus 3 words (14 + 3 = 17), so the port can take one word
+  every cycle while the writer drains it.
+* A lane starts a pixel only with a free slot in its result FIFO of four.
+* The merge sends a word into the output converter only with a free slot in
+  the output FIFO, which holds at least the converter latency plus 3 words
+  (18 + 3 = 21). A smaller FIFO caps the rate at its depth in words for each
+  round trip.
+* Row control sends a row only with a free row record in the output stage,
+  which keeps its own copy of each row's descriptor, since a bank is freed
+  before its results have left.
+
+Throughput
+----------
+
+Each lane finishes one pixel every 12 cycles, so four lanes give one pixel
+every three cycles, 44.3 Mpixel/s at 133 MHz, against 18.4 Mpixel/s for
+640 x 480 at 60 frames per second. The writer takes a word every cycle and
+fills a 640-pixel row in 640 cycles, while its search takes 1,920, so a stored
+row is always waiting for the lanes. Rows follow each other with no gap, which
+gives 3,000 cycles for every 1,000 output pixels. The bench's workload run
+measures this figure (``cycles_per_kpixel``), and the specification's limit is
+3,030.
+
+Reset and test
+--------------
+
+``rst_n`` clears every register through ``dru_reset_sync``. The minimum
+assertion is 4 cycles of ``clk_core``. The reset clears asynchronously, so the
+length only has to cover the two synchronizer flops and a margin. The
+macros' contents are not cleared and are never read before they are written.
+
+Full scan uses sg13g2_sdfrbp_1 in eight chains, balanced within one flop and
+ordered by placement. No chain ends on the first flop of the reset
+synchronizer. Clock gates are ``dru_clock_gate`` instances in the RTL, one
+for each unit with an idle state and one for each wide storage register, with
+the test enable on ``scan_en``. The macros are not in the chains, and their
+enables are held low while ``scan_en`` is high.
