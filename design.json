@@ -28,6 +28,6 @@
   "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/nampula_dru.func.sdc"]},
-  "goal": {"figure": "cells_per_kpixel", "claimed": null},
+  "goal": {"figure": "bench_cycles_per_kpixel", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
