@@ -1,0 +1,151 @@
+Nampula-DRU design review
+=========================
+
+The plan was reviewed before design work by reading it against the
+requirements and the kit's views. The reviewers worked concrete cases
+through it and reported only faults that they could show. A second reading of
+the plan later added the cases R2-1 to R2-4. Each row gives the failing case,
+its severity, the fix now in the specification, and the bench run or flow run
+that covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An output converter of L stages with only the two-entry skid buffer
+       behind it keeps at most two words in flight, so it delivers 2 words
+       every L + 3 cycles, about 6,000 cycles for 1,000 pixels.
+     - serious
+     - Output FIFO of at least L + 3 words ahead of the skid buffer, with
+       credits. The writer FIFO is sized by the same rule, and each lane has
+       a result FIFO of four.
+     - ``workload`` (``cycles_per_kpixel`` against 3,030)
+   * - DR-2
+     - The results of the minimum and maximum seeds of pixel n are
+       overwritten by the seeds of pixel n + 1 before the winner is taken.
+       Row W = 16, minimum 0, maximum 2400, D = [800, 80, 400, 1600, 800,
+       400, 2400, 160, 400, 800, 400, 160, 160, 80, 2400, 80]: lane 0, x = 0
+       gives 80 where the algorithm gives 400.
+     - serious
+     - The minimum and maximum results of pixel n are folded into one held
+       register in slot 1.
+     - ``directions``, model unit check
+   * - DR-3
+     - Shift direction 1 rounded the disparity, not the position: x = 100,
+       d = 40 gave 97 where the column minus the disparity, rounded half up,
+       is 98.
+     - serious
+     - p = clamp((16x + s * d + 8) >> 4) with an arithmetic shift, for seed
+       starts and iterations.
+     - ``directions``, model unit check
+   * - DR-4
+     - The rounding carry escaped saturation: K = 8,191 and z = 2 gave 4,096,
+       which wrapped to 0. K = 589,823 and d = 9 wrapped the output to 0.
+     - serious
+     - Saturation is decided on the rounded quotient.
+     - ``converters``, model unit check
+   * - DR-5
+     - Row and line pairing across frames: back-to-back depth frames with a row
+       waiting, ``color_frame`` and ``color_line`` in one cycle, a line pulse
+       lost in reset and more depth rows than lines each deadlocked the input
+       or shifted every later row.
+     - serious
+     - Bank states with descriptor and frame tag, rows searched in write
+       order, the pairing states, the same-cycle rule, dropping of unrequested
+       rows and rows of zeros for unserved requests.
+     - ``frames``, ``reset_traffic``
+   * - DR-6
+     - With row width 1, 2 or 3, lanes 2 and 3 own no column and never read
+       row 0, so its bank is never freed and the input hangs at row 2.
+     - serious
+     - A lane with no column in a row reports it done at once. The merge skips
+       it.
+     - ``widths``
+   * - DR-7
+     - Both macros of a lane read in every cycle would collide with the writes
+       of the next row. Writes that yield to reads cost about 4,000 cycles
+       for 1,000 pixels.
+     - serious
+     - Each macro has its own enable, and its address mux picks the search or
+       the writer's address by the bank's role.
+     - ``workload``, recurrence slack report
+   * - DR-8
+     - A row marked stored before its last write left the second hop meets the
+       first read on narrow rows. A frame-start word was converted with the
+       old K. A bank freed while its row's results wait behind a stalled ISP
+       loses the row's descriptor.
+     - serious
+     - Stored only after the second hop, the frame start pixel takes the new
+       set, and the output stage keeps its own row records.
+     - ``widths``, ``config``, ``backpressure``
+   * - DR-9
+     - A lane array of 2 x 596.48 + 60 um in 1,260 um left 7 um for halos.
+     - minor
+     - Width derived as 2 x 596.48 + 60 + 2 x 20 = 1,293 um.
+     - floorplan check in CI
+   * - DR-10
+     - The minimum and maximum seeds were said to hold their next address for
+       one cycle, but slots 2 to 5 and 4 to 7 need two.
+     - minor
+     - Each seed keeps its next address in its own register for up to two
+       cycles.
+     - ``directions``, ``workload`` (a wrong hold reads a wrong address)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Depth frame 0 has four more rows than color frame 0 has lines. With a
+       one-bit frame sequence the last two extra rows are stored after
+       ``color_frame`` 1, are never freed, stall the depth stream for all of
+       frame 1, and are sent as the first lines of frame 2.
+     - serious
+     - Two-bit frame tags. A row of an older frame than the head request is
+       freed whenever it is stored, not only at ``color_frame``.
+     - ``frames``, model unit check
+   * - R2-2
+     - Reset ends between the start of depth frame N and its ``color_frame``.
+       Counting frames from reset pairs depth frame N + 1 with color frame N
+       for ever. A ``color_frame`` lost in reset gives the opposite offset.
+     - serious
+     - Pairing after reset in three steps (a ``color_frame`` with no request
+       outstanding, then the next depth frame start, then the next
+       ``color_frame``). A depth frame start must precede its
+       ``color_frame``.
+     - ``reset_traffic``, model unit check
+   * - R2-3
+     - The ISP stalls near the end of a frame, row 479 waits at the depth port
+       behind full banks, and ``color_frame`` arrives. Answering the request
+       for row 479 with zeros throws away valid depth.
+     - serious
+     - Requests of the older frame keep their own slot across
+       ``color_frame``. They get zeros only once the next depth frame has
+       started, or when the block re-pairs.
+     - ``frames``, model unit check
+   * - R2-4
+     - Frame 0 is 640 wide and lacks its last depth row, and frame 1 sets the
+       width to 320 before ``color_frame`` 1. The row of zeros for frame 0
+       came out 320 pixels wide.
+     - serious
+     - Each request slot keeps the width of its own depth frame for rows of
+       zeros, and the interface says which width applies when the depth frame
+       never started.
+     - ``frames``, model unit check
