@@ -131,9 +131,11 @@ Frame pairing
 -------------
 
 Depth frames and color frames are counted from a pairing point, and depth
-frame c pairs with color frame c. You must start a depth frame on
-``s_depth_`` before the ``color_frame`` of the same frame and after the
-``color_frame`` of the frame before.
+frame c pairs with color frame c. You must offer the start of a depth frame on
+``s_depth_`` after the ``color_frame`` of the frame before, and normally
+before the ``color_frame`` of the same frame. The block may take it later than
+that ``color_frame`` while it holds the depth stream itself, and that is
+legal as long as it is taken before the ``color_frame`` of the next frame.
 
 **Pairing after reset.** The block leaves reset unpaired and pairs in three
 steps:
@@ -146,8 +148,10 @@ steps:
    ``color_line`` is a request.
 
 A frame start taken within 4 cycles after the ``color_frame`` of step 1 may
-or may not be the pixel of step 2. The order is free there, and you must
-keep at least 5 cycles between the two to know the outcome.
+or may not be the pixel of step 2, and a ``color_frame`` within 4 cycles after
+the pixel of step 2 may or may not be the one of step 3. The order is free
+there, and you must keep at least 5 cycles between the two to know the
+outcome.
 
 **Rows of the wrong count.** Row j of depth frame c serves line j of color
 frame c. Depth rows past the last line of their color frame are dropped
@@ -156,39 +160,52 @@ row of their depth frame get a row of zeros once the next depth frame has
 started, or once the block re-pairs (below). A row that is still held
 behind the block's own stall is never replaced by zeros.
 
-**Re-pairing.** A ``color_frame`` at which either of these holds starts
-pairing again:
+**Outstanding requests.** A request is outstanding from its ``color_line``
+until the block has started to send its row, which happens when a stored row or
+the decision for zeros is there and the output stage has room. The output
+stage holds up to four rows, so the ISP may see a row up to four rows after
+its request stopped being outstanding.
 
-* requests of the color frame before the previous one are still outstanding
-  (the ISP or the depth stream is more than a frame late), or
-* fewer depth frames than color frames minus one have started at the depth
-  port (counted from the pairing point, a frame start counting once its
-  pixel is taken).
+**Re-pairing.** The block starts pairing again in any of these cases:
 
-Every outstanding request is then answered with a row of zeros, in order.
-Depth rows stored or in flight at that point are dropped, and pairing restarts
-at step 1 above. The ``color_frame`` that caused it does not count for
-step 1, since requests are outstanding then.
+* At a ``color_frame``, requests of the color frame before the previous one are
+  still outstanding (the ISP or the depth stream is more than a frame late).
+  The block is sure not to re-pair if the ISP has taken every row of that
+  frame before the ``color_frame``.
+* At a ``color_frame``, fewer depth frames than color frames minus one have
+  started at the depth port (counted from the pairing point, a frame start
+  counting once its pixel is taken).
+* A frame start pixel is taken while the depth port has already started one
+  more frame than there have been color frames (a ``color_frame`` was lost).
+
+Every outstanding request is then answered with a row of zeros, in order,
+and a ``color_line`` in the same cycle as a re-pairing ``color_frame`` is
+ignored. Every row stored, being written or still in flight, and every row
+begun before the next pairing start, is dropped. Pairing restarts at step 1
+above, and a re-pairing ``color_frame`` never counts for step 1.
 
 **Width of a row of zeros.** A row of zeros takes the width of the depth frame
 paired with its color frame. If that depth frame has not started when the
 color frame starts, it takes the width of the latest depth frame that had
-started by then, and changes to its own frame's width if that frame starts
-later. Before any depth frame has started, the width is 1,024.
+started by then, and changes to its own frame's width when that frame starts.
+At a re-pair the width of every outstanding request is fixed as it stands.
 
-**Request count.** At most 2,047 line requests can be outstanding for one
-color frame. Further ``color_line`` pulses of that frame are ignored.
+**Request count.** Each color frame counts its outstanding requests up to
+2,047: the new count is the smallest of 2,047 and the old count plus the line
+minus a row started in that cycle. Which line is the first to be ignored
+therefore depends on when rows are sent, and you can only be sure of it while
+the depth stream is stopped.
 
 Stalls
 ------
 
-``s_depth_tready`` is low while neither of the two row banks can take the
-next row, and while the converter pipeline has no free slot.
+``s_depth_tready`` is low while the writer FIFO has no free slot for another
+word. The FIFO fills when neither of the two row banks can take the next row.
 ``m_isp_tready`` may be low for any number of cycles. The block keeps every
 row and request meanwhile, within the limits above. When the ISP takes a word
 in every cycle, rows follow one another with no gap, and the block sends one
-pixel every three cycles on average (see the specification, section
-"Throughput").
+pixel every three cycles on average with four lanes (see the specification,
+section "Throughput").
 
 Reset
 -----
@@ -200,7 +217,8 @@ synchronizer. You must hold it low for at least 4 cycles of ``clk_core``.
 While reset is asserted          ``s_depth_tready`` and ``m_isp_tvalid`` are low, and
                                  ``color_frame`` and ``color_line`` are ignored
 After ``rst_n`` rises            the block is in reset on the first two rising edges; on
-                                 the third it samples its inputs
+                                 the third it samples its inputs (on the fourth if
+                                 ``rst_n`` rises within a setup time of the first edge)
 ``s_depth_tready``               rises at the earliest on the third rising edge after
                                  ``rst_n`` rises
 State after reset                configuration at its reset values, no stored rows, no

@@ -73,7 +73,7 @@ exactly four iterations:
 
 The shift is arithmetic, so the position and not the disparity is rounded
 half up, and both directions round a tie toward the larger column. For
-example x = 100, d = 40 (2.5 columns) gives 102 with SHIFT_DIR 0 and 98 with
+example x = 100, d = 40 (2.5 columns) gives 103 with SHIFT_DIR 0 and 98 with
 SHIFT_DIR 1.
 
 Every pixel starts three seeds: the minimum disparity, the maximum disparity,
@@ -102,17 +102,22 @@ Line requests are counted in two request slots, the older and the current
 color frame. Each slot holds the color frame tag, the outstanding line count
 (11 bits), a first-line flag, a zero flag and the width for rows of zeros.
 Frame tags are two bits wide. The pairing rules of :doc:`interface` keep
-depth and color within one frame of each other, so a tag one below the head
-request's tag is older, one above is newer, and two apart does not occur.
+depth at most one frame ahead of color, so a tag one above the head request's
+tag is newer, and a tag one or two below it is older. A tag two above cannot
+occur, because the depth frame in between holds a bank.
 
 Row control serves the oldest outstanding request (the head) and decides, at
-most once a cycle, what to do with the oldest occupied bank:
+most once a cycle, what to do with the oldest occupied bank. A bank is
+occupied while it is writing or stored. A searching bank no longer counts, so
+the next row can go to the lanes while the last pixels of the row before are
+still being searched.
 
 ============================================================ ================================================
 Condition                                                    Action
 ============================================================ ================================================
-bank stored, drop flag set, or tag older than the head       free the bank unsearched
-(or older than the current color frame with no request)
+bank stored, and its drop flag set or its tag older than     free the bank unsearched
+the head (the current color frame if no request is
+outstanding)
 head has its zero flag set                                   send a row of zeros for the head
 bank stored, tag equal to the head's                         send the row to the lanes and the output stage
 bank tag newer than the head's, or no bank occupied and      send a row of zeros for the head
@@ -122,8 +127,9 @@ otherwise                                                    wait
 
 A row goes out only when every lane can take it and the output stage has a
 free row record. At a ``color_frame`` the current slot becomes the older slot
-and a new current slot opens, unless the block re-pairs. While re-pairing, no
-slot opens and the remaining requests carry the zero flag.
+and a new current slot opens, unless the block re-pairs. At a re-pair both
+slots take the zero flag and keep their widths, every occupied bank takes its
+drop flag, and no slot opens until color frame 0 of the new pairing.
 
 Pairing states
 --------------
@@ -135,18 +141,21 @@ State               Depth port                                   Color pulses
                                                                  request moves to ``WAIT_DEPTH``
 ``WAIT_DEPTH``      pixels dropped up to the next frame start,   ignored
                     which is marked as the pairing start and
-                    passed on
+                    passed on; ``dru_config`` reports it to
+                    row control at once
 ``WAIT_FIRST``      rows of depth frame 0 stored                 the next ``color_frame`` opens color frame
                                                                  0 and moves to ``RUN``
 ``RUN``             normal                                       requests counted; a re-pairing
                                                                  ``color_frame`` returns to ``WAIT_COLOR``
 =================== ============================================ ============================================
 
-The pairing start travels with its pixel through the converter, so rows that
-were in flight before it can be told apart. Row control moves to
-``WAIT_FIRST`` when the writer begins the row that carries it, and marks
-every other row begun outside ``RUN`` and ``WAIT_FIRST`` for dropping. Tags
-restart at 0 on the pairing start.
+``dru_config`` reports the pairing start to row control within two cycles of
+taking the pixel, and row control moves to ``WAIT_FIRST`` then, so a
+``color_frame`` 5 cycles later is already color frame 0. The mark also
+travels with its pixel through the converter, so that rows in flight before
+it can be told apart: every row that the writer begins from the re-pair (or
+reset) up to the marked row takes the drop flag. Tags restart at 0 on the
+marked row.
 
 Units and their ports
 ---------------------
@@ -279,14 +288,16 @@ Flow control
 No pipeline stalls from a port. Stalls travel as registered credit counts:
 
 * The depth port takes a word only with a free slot in the writer FIFO, counted
-  from the port through the converter. The writer FIFO holds at least the
-  converter latency plus 3 words (14 + 3 = 17), so the port can take one word
-  every cycle while the writer drains it.
+  from the port through the converter. The writer FIFO holds at least as many
+  words as the credit loop has cycles (port register, converter latency 14,
+  FIFO write, credit return and the ``s_depth_tready`` register, 18 words), so
+  the port can take one word every cycle while the writer drains it.
 * A lane starts a pixel only with a free slot in its result FIFO of four.
 * The merge sends a word into the output converter only with a free slot in
-  the output FIFO, which holds at least the converter latency plus 3 words
-  (18 + 3 = 21). A smaller FIFO caps the rate at its depth in words for each
-  round trip.
+  the output FIFO, which holds at least as many words as its credit loop has
+  cycles (converter latency 18 plus the FIFO write, the pop and the credit
+  return, 22 words). A smaller FIFO caps the rate at its depth in words for
+  each round trip.
 * Row control sends a row only with a free row record in the output stage,
   which keeps its own copy of each row's descriptor, since a bank is freed
   before its results have left.
@@ -294,8 +305,9 @@ No pipeline stalls from a port. Stalls travel as registered credit counts:
 Throughput
 ----------
 
-Each lane finishes one pixel every 12 cycles, so four lanes give one pixel
-every three cycles, 44.3 Mpixel/s at 133 MHz, against 18.4 Mpixel/s for
+Each lane finishes one pixel every 12 cycles, so ``LANES`` lanes give one
+pixel every 12 / ``LANES`` cycles. Four lanes give one pixel every three
+cycles, 44.3 Mpixel/s at 133 MHz, against 18.4 Mpixel/s for
 640 x 480 at 60 frames per second. The writer takes a word every cycle and
 fills a 640-pixel row in 640 cycles, while its search takes 1,920, so a stored
 row is always waiting for the lanes. Rows follow each other with no gap, which
