@@ -149,3 +149,83 @@ Second review
        zeros, and the interface says which width applies when the depth frame
        never started.
      - ``frames``, model unit check
+
+Review of the pairing rules
+---------------------------
+
+The pairing rules that answered the second review changed the architecture,
+so they were reviewed again in the same way, from the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Pairing start taken at cycle 20 and ``color_frame`` at cycle 30: row
+       control learned of the pairing start only when the writer began its
+       row (cycle 36 or later), dropped the pulse, and stayed one frame off
+       for good.
+     - serious
+     - ``dru_config`` reports the pairing start to row control within two
+       cycles; the port window is 4 cycles.
+     - ``reset_traffic``
+   * - R3-2
+     - A one-pixel depth frame 1 and a color frame 1 with no line leave a
+       bank of tag 0 under a head of tag 2, a comparison the plan left open.
+     - serious
+     - A tag one or two below the head is older. A bank is occupied only while
+       writing or stored.
+     - ``frames``
+   * - R3-3
+     - Whether a request whose row was dispatched but not yet taken by a
+       stalled ISP counts as outstanding changed the re-pairing outcome.
+     - serious
+     - Outstanding ends when the row is sent to the output stage. The
+       interface gives a sufficient rule for no re-pair, and the 2,047 limit
+       as a formula.
+     - ``backpressure``
+   * - R3-4
+     - After a re-pair, the width of the remaining rows of zeros had three
+       readings.
+     - serious
+     - The width of every outstanding request is fixed at the re-pair.
+     - ``repair``
+   * - R3-5
+     - A lost ``color_frame`` lets depth lead by two frames, and no trigger
+       saw it, so pairing stayed one frame early.
+     - serious
+     - Re-pair when a frame start is taken while depth already leads by one
+       frame.
+     - ``repair``
+   * - R3-6
+     - A row begun in ``RUN`` and still stored at a re-pair kept its tag and
+       could serve the new color frame 0.
+     - serious
+     - Every occupied bank takes its drop flag at a re-pair, and every row
+       begun up to the marked pairing start is dropped.
+     - ``repair``
+   * - R3-7
+     - A searching bank counted as occupied delays the next row by a period,
+       3,037 cycles for 1,000 pixels at width 320.
+     - minor
+     - Occupied means writing or stored.
+     - ``workload``
+   * - R3-8
+     - The writer FIFO credit loop has 18 cycles, so 17 words drop
+       ``s_depth_tready`` one cycle in 18.
+     - minor
+     - FIFOs sized by their credit loops (18 and 22 words).
+     - ``workload``
+   * - R3-9
+     - Re-pairs with nothing outstanding, and a line in the same cycle as a
+       re-pairing ``color_frame``, were not covered. The shift example gave
+       102 for 103.
+     - minor
+     - A re-pairing ``color_frame`` never counts for step 1, and its line is
+       ignored. Example corrected.
+     - ``repair``, model unit check
