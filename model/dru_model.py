@@ -4,7 +4,6 @@ from collections import deque, namedtuple
 
 LANES = 4
 ITERATIONS = 4
-MAX_WIDTH = 1024
 MAX_OUTSTANDING = 2047
 DISPARITY_BITS = 12
 DEPTH_BITS = 16
@@ -178,7 +177,6 @@ class DruModel:
         self.depth_frame = -1
         self.depth_rows = 0
         self.frame_widths = {}
-        self.latest_width = MAX_WIDTH
         self.color_frame = -1
         self.slots = []
         self.stored = deque()
@@ -209,6 +207,7 @@ class DruModel:
         else:
             raise ValueError(f"unknown event {event!r}")
         self.serve()
+        self.cap_requests()
 
     # Depth port
 
@@ -223,6 +222,10 @@ class DruModel:
         frame_start = tuser & 1
         if frame_start:
             self.active = decode_setting(self.registers)
+
+        # Re-pair on a lost color_frame
+        if frame_start and self.state in (WAIT_FIRST, RUN) and self.depth_frame > self.color_frame:
+            self.repair()
 
         if self.state == WAIT_COLOR:
             return
@@ -248,7 +251,6 @@ class DruModel:
         self.depth_frame = frame
         self.depth_rows = 0
         self.frame_widths[frame] = self.active.width
-        self.latest_width = self.active.width
         for slot in self.slots:
             if slot.frame == frame:
                 slot.width = self.active.width
@@ -308,16 +310,20 @@ class DruModel:
 
     def open_color_frame(self, frame):
         self.color_frame = frame
-        width = self.frame_widths.get(frame, self.latest_width)
+        width = self.frame_widths.get(frame, self.frame_widths[self.depth_frame])
         self.slots = [slot for slot in self.slots if slot.frame == frame - 1]
         self.slots.append(RequestSlot(frame, width))
 
     def take_color_line(self):
         if self.state != RUN:
             return
-        slot = self.slots[-1]
-        if slot.outstanding < MAX_OUTSTANDING:
-            slot.outstanding += 1
+        self.slots[-1].outstanding += 1
+
+    def cap_requests(self):
+        # Cap only after the event's rows have started, because the count takes
+        # the line and the row start of one cycle together.
+        for slot in self.slots:
+            slot.outstanding = min(slot.outstanding, MAX_OUTSTANDING)
 
     # Row control
 

@@ -129,10 +129,10 @@ class Search(unittest.TestCase):
         self.assertEqual(winner, 400)
         self.assertEqual(dru.search_row(self.DR2_ROW, 16, 0, 2400, 0)[0], 400)
 
-    def test_dr3_shift_dir_0_as_reviewed(self):
-        self.assertEqual(dru.step(100, 40, 1024, 0), 102)
+    def test_dr3_shift_dir_0_rounds_position_half_up(self):
+        self.assertEqual(dru.step(100, 40, 1024, 0), 103)
 
-    def test_dr3_shift_dir_1_as_reviewed(self):
+    def test_dr3_shift_dir_1_rounds_position_half_up(self):
         self.assertEqual(dru.step(100, 40, 1024, 1), 98)
 
     def test_step_ties_and_clamp(self):
@@ -335,6 +335,108 @@ class Frames(unittest.TestCase):
         self.assertEqual(model.state, dru.WAIT_COLOR)
         self.assertEqual([(row.color_frame, row.zero) for row in model.output_rows()],
                          [(0, True), (0, True), (1, True)])
+
+    def test_lost_color_frame_repairs(self):
+        model = self.paired(4)
+        model.run(flat_frame(0, 2, 4) + [("frame",)] + lines(2))
+        model.run(flat_frame(1, 2, 4) + [("frame",)] + lines(2))
+
+        # Lose the color_frame of frame 2
+        model.run(flat_frame(2, 2, 4) + lines(2))
+        self.assertEqual(model.state, dru.RUN)
+        model.run(flat_frame(3, 2, 4))
+        self.assertEqual(model.state, dru.WAIT_COLOR)
+
+        model.run([("frame",)] + lines(2))
+        self.assertEqual(model.state, dru.WAIT_DEPTH)
+        model.run(flat_frame(4, 2, 4) + [("frame",)] + lines(2))
+        model.run(flat_frame(5, 2, 4) + [("frame",)] + lines(2))
+        expected = [flat(0, 0, 4), flat(0, 1, 4), flat(1, 0, 4), flat(1, 1, 4), [0] * 4, [0] * 4,
+                    flat(4, 0, 4), flat(4, 1, 4), flat(5, 0, 4), flat(5, 1, 4)]
+        self.assertEqual(row_values(model), expected)
+        self.assertEqual([(row.pairing, row.color_frame, row.line) for row in model.output_rows()],
+                         [(0, 0, 0), (0, 0, 1), (0, 1, 0), (0, 1, 1), (0, 1, 2), (0, 1, 3),
+                          (1, 0, 0), (1, 0, 1), (1, 1, 0), (1, 1, 1)])
+
+    def test_lost_first_color_frame_repairs(self):
+        model = self.paired(4)
+        model.run(flat_frame(0, 2, 4))
+        self.assertEqual(model.state, dru.WAIT_FIRST)
+        model.run(flat_frame(1, 2, 4))
+        self.assertEqual(model.state, dru.WAIT_COLOR)
+        model.run([("frame",)] + flat_frame(2, 2, 4) + [("frame",)] + lines(2))
+        self.assertEqual(row_values(model), [flat(2, 0, 4), flat(2, 1, 4)])
+
+    def test_repair_answers_every_request_in_order(self):
+        model = self.paired(4)
+        model.run(flat_frame(0, 1, 4)[:2] + [("frame",)] + lines(2) + [("frame",)] + lines(3))
+        self.assertEqual(model.outstanding(), 5)
+
+        # Re-pair with a line in the same cycle
+        words = model.run([("frame_line",)])
+        self.assertEqual(model.state, dru.WAIT_COLOR)
+        self.assertEqual(model.outstanding(), 0)
+        first = [(0, 1, 0)] + [(0, 0, 0)] * 2 + [(0, 0, 1)]
+        other = [(0, 0, 0)] * 3 + [(0, 0, 1)]
+        self.assertEqual(words, first + other + first + other * 2)
+        self.assertEqual([(row.color_frame, row.line, row.zero) for row in model.output_rows()],
+                         [(0, 0, True), (0, 1, True), (1, 0, True), (1, 1, True), (1, 2, True)])
+
+    def test_repair_fixes_zero_row_widths(self):
+        model = self.paired(4)
+        model.run(flat_frame(0, 1, 4) + [("frame",)] + lines(1))
+        model.run([config(dru.WIDTH_M1, 7), ("frame",)] + lines(2))
+        model.run([("frame",)] + flat_frame(1, 1, 8))
+        self.assertEqual(model.state, dru.WAIT_COLOR)
+        model.run([("frame",)] + flat_frame(2, 1, 8) + [("frame",)] + lines(1))
+        widths = [(row.pairing, row.color_frame, row.width, row.zero) for row in model.output_rows()]
+        self.assertEqual(widths, [(0, 0, 4, False), (0, 1, 4, True), (0, 1, 4, True), (1, 0, 8, False)])
+
+    def test_repair_drops_stored_open_and_early_rows(self):
+        model = self.paired(4)
+        model.run(flat_frame(0, 1, 4) + [("frame",)] + lines(1))
+        model.run(flat_frame(1, 2, 4) + [("frame",)] + lines(1))
+        model.run(flat_frame(2, 2, 4)[:6])
+        self.assertEqual(len(model.stored), 2)
+        self.assertIsNotNone(model.open_row)
+
+        # Re-pair on the next frame start, then offer rows ahead of the pairing start
+        model.run(flat_frame(3, 1, 4)[:2])
+        self.assertEqual(model.state, dru.WAIT_COLOR)
+        model.run([("frame",)] + flat_frame(3, 1, 4)[2:] + flat_frame(3, 2, 4)[4:])
+        self.assertEqual(model.state, dru.WAIT_DEPTH)
+
+        model.run(flat_frame(5, 1, 4) + [("frame",)] + lines(3) + flat_frame(6, 2, 4))
+        model.run([("frame",)] + lines(2))
+        expected = [flat(0, 0, 4), flat(1, 0, 4), flat(5, 0, 4), [0] * 4, [0] * 4,
+                    flat(6, 0, 4), flat(6, 1, 4)]
+        self.assertEqual(row_values(model), expected)
+
+    def test_repair_with_nothing_outstanding_restarts_at_step_1(self):
+        model = self.paired(4)
+        model.run(flat_frame(0, 1, 4) + [("frame",)] + lines(1) + [("frame",), ("frame",)])
+        self.assertEqual(model.state, dru.WAIT_COLOR)
+        model.run(flat_frame(1, 1, 4) + [("frame",)] + lines(1))
+        self.assertEqual(model.state, dru.WAIT_DEPTH)
+        model.run(flat_frame(2, 1, 4) + [("frame",)] + lines(1))
+        self.assertEqual(row_values(model), [flat(0, 0, 4), flat(2, 0, 4)])
+
+    def test_request_count_per_color_frame(self):
+        model = self.paired(1)
+        model.run([("depth", tag(0, 0), 1, 0), ("frame",)] + lines(1) + [("frame",)] + lines(2050))
+        self.assertEqual([slot.outstanding for slot in model.slots], [1, 2047])
+
+        # Take one more line once a row of frame 1 has started
+        model.run([("depth", tag(0, 0), 0, 1), ("depth", tag(1, 0), 1, 1)] + lines(2))
+        self.assertEqual(len(model.output_rows()), 2)
+        self.assertEqual([slot.outstanding for slot in model.slots], [0, 2047])
+        model.run([("depth", tag(2, 0), 1, 1), ("frame",)] + lines(1))
+        rows = model.output_rows()
+        self.assertEqual(len(rows), 2050)
+        self.assertEqual([row.color_frame for row in rows], [0] + [1] * 2048 + [2])
+        self.assertEqual(rows[1].depths, [flat_depth(tag(1, 0))])
+        self.assertTrue(all(row.zero for row in rows[2:2049]))
+        self.assertEqual(rows[-1].depths, [flat_depth(tag(2, 0))])
 
     def test_request_limit(self):
         model = self.paired(1)
