@@ -176,7 +176,9 @@ its request stopped being outstanding.
   started at the depth port (counted from the pairing point, a frame start
   counting once its pixel is taken).
 * A frame start pixel is taken while the depth port has already started one
-  more frame than there have been color frames (a ``color_frame`` was lost).
+  more frame than there have been color frames (a ``color_frame`` was lost). That
+  pixel is dropped. A ``color_frame`` within 4 cycles of the pixel may or may
+  not count before it, so the order is free there.
 
 Every outstanding request is then answered with a row of zeros, in order,
 and a ``color_line`` in the same cycle as a re-pairing ``color_frame`` is

@@ -145,9 +145,12 @@ State               Depth port                                   Color pulses
                     row control at once
 ``WAIT_FIRST``      rows of depth frame 0 stored                 the next ``color_frame`` opens color frame
                                                                  0 and moves to ``RUN``
-``RUN``             normal                                       requests counted; a re-pairing
-                                                                 ``color_frame`` returns to ``WAIT_COLOR``
+``RUN``             normal                                       requests counted
 =================== ============================================ ============================================
+
+In ``WAIT_FIRST`` and ``RUN`` a re-pairing event (a ``color_frame`` or a frame
+start pixel, as the interface lists them) returns to ``WAIT_COLOR``. A frame
+start pixel that causes it is dropped.
 
 ``dru_config`` reports the pairing start to row control within two cycles of
 taking the pixel, and row control moves to ``WAIT_FIRST`` then, so a
