@@ -20,8 +20,19 @@
     "files": ["tb/nampula_dru_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 5,
+    "plusargs": ["+test=workload",
+                 "+test=backpressure",
+                 "+test=config",
+                 "+test=widths",
+                 "+test=directions",
+                 "+test=converters",
+                 "+test=frames",
+                 "+test=reset_traffic",
+                 "+test=reset_min",
+                 "+test=repairing",
+                 "+test=random",
+                 "+test=requests"]
   },
   "spec": "doc/spec.rst",
   "model": "model/dru_model.py",
