@@ -1,0 +1,96 @@
+# Nampula-DRU flow settings
+
+export DESIGN_NAME = nampula_dru
+export PLATFORM    = ihp-sg13g2
+
+NAMPULA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(NAMPULA_ROOT)/flow/scripts
+SRAM         := RM_IHPSG13_1P_256x48_c2_bm_bist
+
+#-------------------------------------------------------------------------------
+# Sources and views
+export VERILOG_FILES ?= $(sort $(wildcard $(NAMPULA_ROOT)/rtl/*.sv))
+export SDC_FILE      = $(NAMPULA_ROOT)/constraints/nampula_dru.flow.sdc
+
+# Kept for the post-CTS hook, since SDC_FILE is unset by then
+export NAMPULA_SDC   = $(SDC_FILE)
+
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+# The SRAM's Liberty comes from the copies that the top Makefile writes, with
+# A_DOUT's max_capacitance in the file's own unit
+SRAM_VIEWS ?= $(NAMPULA_ROOT)/build/views
+export ADDITIONAL_LIBS      = $(SRAM_VIEWS)/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_VIEWS)/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib
+
+# Keep every scan flop sg13g2_sdfrbp_1, so that repair buffers its loads
+# rather than swapping it for a stronger twin
+export DONT_USE_CELLS += sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+
+# Repair at both corners, with the macros' views in each
+export CORNERS = slow fast
+
+#-------------------------------------------------------------------------------
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+
+# Keep only dru_lane, marked by the hook. Flat synthesis merges the lanes'
+# equal registers, and a size threshold this high keeps nothing else.
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_SCRIPTS)/synth_keep.tcl
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
+
+# The area script maps for delay on this kit, and the buffers ABC leaves are
+# removed again at the floorplan
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+#-------------------------------------------------------------------------------
+# Floorplan
+export DIE_AREA  = 0 0 1695.84 1130.22
+export CORE_AREA = 11.04 11.34 1684.80 1118.88
+
+export MAKE_TRACKS   = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_PLACE_HALO    = 20 20
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+
+# Scan flops go in before the grid, since the swap crashes on IHP after it
+export PRE_PDN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export PDN_TCL     = $(FLOW_SCRIPTS)/pdn.tcl
+
+#-------------------------------------------------------------------------------
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PLACE_DENSITY        = 0.60
+
+# Wirelength-driven placement, with timing repaired after it
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Chains follow the first, pin-free global placement, so that pin placement
+# and the main placement already see them
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/post_place.tcl
+
+#-------------------------------------------------------------------------------
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Port budgets follow the built tree, so repair runs after the SDC is read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+#-------------------------------------------------------------------------------
+# Routing
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl

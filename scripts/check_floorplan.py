@@ -1,0 +1,383 @@
+#!/usr/bin/env python3
+# Floorplan and scan check
+
+import argparse
+import os
+import re
+import sys
+
+SRAM = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+SCAN_FLOP = "sg13g2_sdfrbp_1"
+CHAINS = 8
+ASPECT = (1.49, 1.51)
+UTILIZATION = (52.0, 54.0)
+HALO_UM = 20.0
+COLUMN_CHANNEL_UM = 60.0
+TOP_SIGNAL_LAYER = "Metal5"
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+ORIENT = {0: "R0", 1: "MX"}
+SIDES = [
+    ("s_depth_", "north"),
+    ("m_isp_", "east"),
+    ("color_", "east"),
+    ("clk_core", "south"),
+    ("rst_n", "south"),
+    ("scan_en", "south"),
+    ("test_mode", "south"),
+    ("scan_in", "south"),
+    ("scan_out", "south"),
+]
+FLOP = re.compile(r"^sg13g2_s?df")
+BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+LANE_BANK = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane.*u_bank(\d)\.u_macro$")
+
+failures = []
+
+
+def item(ok, text):
+    print(("PASS  " if ok else "FAIL  ") + text, flush=True)
+    if not ok:
+        failures.append(text)
+
+
+def read_config(paths):
+    settings = {}
+    pattern = re.compile(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$")
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = pattern.match(line.split("#", 1)[0])
+                if match:
+                    settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def load(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"FAIL  cannot read {path}")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    if block is None:
+        raise SystemExit(f"FAIL  no block in {path}")
+    return db, block
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def is_buffer(inst):
+    return bool(BUFFER.match(inst.getMaster().getName()))
+
+
+def sinks(net, seen=None):
+    """Input pins and ports that a net reaches, through buffers."""
+    seen = seen if seen is not None else set()
+    if net is None or net.getName() in seen:
+        return [], []
+    seen.add(net.getName())
+    pins, ports = [], [b for b in net.getBTerms() if b.getIoType() == "OUTPUT"]
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if is_buffer(inst):
+            for out in inst.getITerms():
+                if out.isOutputSignal():
+                    more_pins, more_ports = sinks(out.getNet(), seen)
+                    pins += more_pins
+                    ports += more_ports
+        else:
+            pins.append(iterm)
+    return pins, ports
+
+
+def source_port(net, depth=0):
+    """The input port that drives a net, through buffers, or None."""
+    if net is None or depth > 50:
+        return None
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm.getName()
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal() and is_buffer(iterm.getInst()):
+            for pin in iterm.getInst().getITerms():
+                if pin.isInputSignal():
+                    return source_port(pin.getNet(), depth + 1)
+    return None
+
+
+def check_config(settings):
+    print("-- flow settings", flush=True)
+    for key in ("MAX_ROUTING_LAYER", "MACRO_PLACE_HALO", "DIE_AREA", "CORE_AREA"):
+        if key not in settings:
+            raise SystemExit(f"FAIL  flow setting {key} not found")
+    layer = settings["MAX_ROUTING_LAYER"]
+    item(layer == TOP_SIGNAL_LAYER, f"MAX_ROUTING_LAYER is {layer}, planned {TOP_SIGNAL_LAYER}")
+    halo = [float(v) for v in settings["MACRO_PLACE_HALO"].split()]
+    item(halo == [HALO_UM, HALO_UM], f"MACRO_PLACE_HALO is {settings['MACRO_PLACE_HALO']}, planned {HALO_UM:g} {HALO_UM:g}")
+
+
+def check_outline(floorplan):
+    print("-- outline", flush=True)
+    die = floorplan.getDieArea()
+    core = floorplan.getCoreArea()
+    width, height = um(floorplan, die.dx()), um(floorplan, die.dy())
+    aspect = width / height
+    item(ASPECT[0] <= aspect <= ASPECT[1],
+         f"die {width:.2f} x {height:.2f} um, aspect {aspect:.4f} within {ASPECT[0]}..{ASPECT[1]}")
+
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in floorplan.getInsts())
+    core_area = core.dx() * core.dy()
+    utilization = 100.0 * area / core_area
+    item(UTILIZATION[0] <= utilization <= UTILIZATION[1],
+         f"utilization at the floorplan {utilization:.2f}% within {UTILIZATION[0]:g}..{UTILIZATION[1]:g}% "
+         f"({area / 1e6:.0f} of {core_area / 1e6:.0f} um2)")
+
+
+def check_macros(block):
+    print("-- macros", flush=True)
+    banks = {}
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        match = LANE_BANK.search(inst.getName())
+        if inst.getMaster().getName() != SRAM or not match:
+            item(False, f"macro {inst.getName()} ({inst.getMaster().getName()}) is no lane bank")
+            continue
+        banks[(int(match.group(1)), int(match.group(2)))] = inst
+    item(len(banks) == 8 and sorted(banks) == [(l, b) for l in range(4) for b in range(2)],
+         f"eight lane banks, lanes 0..3 with banks 0 and 1 ({len(banks)} found)")
+
+    for (lane, bank), inst in sorted(banks.items()):
+        orient = inst.getOrient()
+        item(orient == ORIENT[bank], f"lane {lane} bank {bank} is {orient}, planned {ORIENT[bank]}")
+        item(inst.getPlacementStatus() in ("FIRM", "LOCKED"),
+             f"lane {lane} bank {bank} is {inst.getPlacementStatus()}, planned FIRM")
+
+    for lane in range(4):
+        if (lane, 0) not in banks or (lane, 1) not in banks:
+            continue
+        upper, lower = banks[(lane, 0)].getBBox(), banks[(lane, 1)].getBBox()
+        item(upper.yMin() > lower.yMax() and upper.xMin() == lower.xMin(),
+             f"lane {lane}: bank 0 stands above bank 1, in one column, "
+             f"channel {um(block, upper.yMin() - lower.yMax()):.2f} um")
+
+    boxes = {key: inst.getBBox() for key, inst in banks.items()}
+    if len(boxes) == 8:
+        west = max(boxes[(lane, bank)].xMax() for lane in (0, 2) for bank in (0, 1))
+        east = min(boxes[(lane, bank)].xMin() for lane in (1, 3) for bank in (0, 1))
+        gap = um(block, east - west)
+        item(gap >= COLUMN_CHANNEL_UM, f"channel between lane columns {gap:.2f} um, at least {COLUMN_CHANNEL_UM:g}")
+        lower_top = max(boxes[(lane, bank)].yMax() for lane in (2, 3) for bank in (0, 1))
+        upper_bottom = min(boxes[(lane, bank)].yMin() for lane in (0, 1) for bank in (0, 1))
+        item(upper_bottom > lower_top, "lanes 0 and 1 stand above lanes 2 and 3")
+
+    # Keep-outs: no standard cell within the halo of a macro
+    halo = int(HALO_UM * block.getDbUnitsPerMicron())
+    intruders = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        for key, macro in boxes.items():
+            if (box.xMax() > macro.xMin() - halo and box.xMin() < macro.xMax() + halo
+                    and box.yMax() > macro.yMin() - halo and box.yMin() < macro.yMax() + halo):
+                intruders.append(f"{inst.getName()} near lane {key[0]} bank {key[1]}")
+                break
+    for name in intruders[:5]:
+        print(f"      {name}")
+    item(not intruders, f"no cell within {HALO_UM:g} um of a macro ({len(intruders)} found)")
+
+
+def pin_side(block, bterm):
+    die = block.getDieArea()
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            if box.yMax() >= die.yMax():
+                return "north", box
+            if box.yMin() <= die.yMin():
+                return "south", box
+            if box.xMax() >= die.xMax():
+                return "east", box
+            if box.xMin() <= die.xMin():
+                return "west", box
+            return "inside", box
+    return "unplaced", None
+
+
+def check_pins(block):
+    print("-- pins", flush=True)
+    misplaced = []
+    layers = set()
+    count = 0
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        planned = next((side for prefix, side in SIDES if name.startswith(prefix)), None)
+        side, box = pin_side(block, bterm)
+        count += 1
+        if box is not None:
+            layers.add(box.getTechLayer().getName())
+        if planned is None or side != planned:
+            misplaced.append(f"{name} on {side}, planned {planned}")
+    for text in misplaced[:10]:
+        print(f"      {text}")
+    item(count > 0 and not misplaced, f"{count} signal pins on their planned sides ({len(misplaced)} not)")
+    item(layers <= set(SIGNAL_LAYERS), f"signal pins on {', '.join(sorted(layers))}")
+
+
+def box_layer(box):
+    """A wire's layer, or a via's upper layer."""
+    if not box.isVia():
+        return box.getTechLayer().getName()
+    via = box.getTechVia() or box.getBlockVia()
+    return via.getTopLayer().getName()
+
+
+def check_layers(block):
+    print("-- layers", flush=True)
+    high = set()
+    wired = 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        wired += 1
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            op = decoder.next()
+            if op == decoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            if layer is not None and layer.getName() not in SIGNAL_LAYERS:
+                high.add(f"{net.getName()} on {layer.getName()}")
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box_layer(box) not in SIGNAL_LAYERS:
+                    high.add(f"{net.getName()} on {box_layer(box)}")
+    for text in sorted(high)[:5]:
+        print(f"      {text}")
+    item(not high, f"no signal wire above {TOP_SIGNAL_LAYER} ({wired} nets wired)")
+
+    supply_layers = {}
+    for name in ("VDD", "VSS"):
+        net = block.findNet(name)
+        if net is None:
+            item(False, f"supply net {name} exists")
+            continue
+        used = set()
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                used.add(box_layer(box))
+        supply_layers[name] = used
+        item("TopMetal2" not in used, f"{name} has nothing on TopMetal2 (layers {', '.join(sorted(used))})")
+        bterm = block.findBTerm(name)
+        pin_layers = set()
+        if bterm is not None:
+            for bpin in bterm.getBPins():
+                for box in bpin.getBoxes():
+                    pin_layers.add(box.getTechLayer().getName())
+        item(pin_layers == {"TopMetal1"}, f"{name} pins on {', '.join(sorted(pin_layers)) or 'nothing'}, planned TopMetal1")
+
+
+def check_scan(block):
+    print("-- scan", flush=True)
+    flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName())]
+    plain = [inst for inst in flops if inst.getMaster().getName() != SCAN_FLOP]
+    for inst in plain[:5]:
+        print(f"      {inst.getName()} is {inst.getMaster().getName()}")
+    item(flops and not plain, f"all {len(flops)} flops are {SCAN_FLOP} ({len(plain)} not)")
+
+    scan = {inst.getName(): inst for inst in flops if inst.getMaster().findMTerm("SCD") is not None}
+    enable_open = [name for name, inst in scan.items()
+                   if source_port(inst.findITerm("SCE").getNet()) != "scan_en"]
+    item(scan and not enable_open, f"every scan flop's SCE comes from scan_en ({len(enable_open)} not)")
+
+    # The synchronizer's first stage: cleared straight from rst_n, feeding the
+    # D of the other flop cleared from rst_n
+    reset_flops = [inst for inst in scan.values() if source_port(inst.findITerm("RESET_B").getNet()) == "rst_n"]
+    first_stage = None
+    for inst in reset_flops:
+        loads, _ = sinks(inst.findITerm("Q").getNet())
+        if any(pin.getMTerm().getName() == "D" and pin.getInst() in reset_flops for pin in loads):
+            first_stage = inst.getName()
+    item(first_stage is not None, f"reset synchronizer's first stage found ({first_stage})")
+
+    lengths = []
+    visited = set()
+    for k in range(CHAINS):
+        port = block.findBTerm(f"scan_in[{k}]")
+        if port is None or port.getNet() is None:
+            item(False, f"chain {k}: scan_in[{k}] is connected")
+            continue
+        net = port.getNet()
+        chain = []
+        end = None
+        while True:
+            pins, ports = sinks(net)
+            shift = [pin for pin in pins if pin.getMTerm().getName() == "SCD" and pin.getInst().getName() in scan]
+            if not shift:
+                end = ports
+                break
+            if len(shift) > 1:
+                end = []
+                break
+            inst = shift[0].getInst()
+            if inst.getName() in visited:
+                end = []
+                break
+            visited.add(inst.getName())
+            chain.append(inst.getName())
+            net = inst.findITerm("Q").getNet()
+        out_names = [bterm.getName() for bterm in (end or [])]
+        ends_right = f"scan_out[{k}]" in out_names
+        last = chain[-1] if chain else None
+        item(ends_right and chain and last != first_stage,
+             f"chain {k}: {len(chain)} flops from scan_in[{k}] to {', '.join(out_names) or 'nothing'}, "
+             f"last {last}")
+        lengths.append(len(chain))
+    if lengths:
+        item(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)}..{max(lengths)})")
+    item(len(visited) == len(scan), f"every scan flop in exactly one chain ({len(visited)} of {len(scan)})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the floorplan and scan to their targets.")
+    parser.add_argument("--results", required=True, help="ORFS results folder")
+    parser.add_argument("--config", action="append", required=True, help="flow settings; later files override")
+    parser.add_argument("--floorplan-db", help="default: RESULTS/2_1_floorplan.odb")
+    parser.add_argument("--placed-db", help="default: RESULTS/3_place.odb")
+    args = parser.parse_args()
+
+    check_config(read_config(args.config))
+    print(f"-- reading {args.floorplan_db or args.results + '/2_1_floorplan.odb'}", flush=True)
+    _, floorplan = load(args.floorplan_db or os.path.join(args.results, "2_1_floorplan.odb"))
+    check_outline(floorplan)
+    print(f"-- reading {args.placed_db or args.results + '/3_place.odb'}", flush=True)
+    _, placed = load(args.placed_db or os.path.join(args.results, "3_place.odb"))
+    check_macros(placed)
+    check_pins(placed)
+    check_layers(placed)
+    check_scan(placed)
+
+    if failures:
+        print(f"FLOORPLAN CHECK FAIL: {len(failures)} item(s)")
+        sys.exit(1)
+    print("FLOORPLAN CHECK PASS")
+
+
+try:
+    import odb
+except ImportError:
+    # Run again inside OpenROAD, whose Python has the database module
+    os.execvp("openroad", ["openroad", "-no_splash", "-python", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
+
+if __name__ == "__main__":
+    main()

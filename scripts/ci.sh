@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Continuous integration
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+# Run with an empty HOME, so that no personal setting takes part
+HOME="$(mktemp -d)"
+export HOME
+NUM_CORES="${NUM_CORES:-8}"
+RESULTS=build/flow/results/ihp-sg13g2/nampula_dru/base
+START=$SECONDS
+
+step() {
+  echo
+  echo "== $* ($((SECONDS - START)) s)"
+}
+
+# Install the packages the scripts use, where they are missing. The EDA tools
+# (signoff, yosys, openroad, verilator) come preinstalled on the runner.
+step "tools"
+missing=()
+for package in make:make python3:python3 sed:sed gawk:awk; do
+  command -v "${package#*:}" >/dev/null || missing+=("${package%%:*}")
+done
+if ((${#missing[@]})); then
+  apt-get update && apt-get install -y "${missing[@]}"
+fi
+for tool in signoff yosys openroad verilator; do
+  command -v "$tool" >/dev/null || { echo "FAIL: $tool is not installed on this runner"; exit 1; }
+done
+: "${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts}"
+: "${PDK_ROOT:?PDK_ROOT must point at the IHP PDK}"
+
+step "sign-off: lock, design and bench"
+signoff run signoff/nampula_dru.toml --only lock,design,bench
+
+step "flow through placement, with its checks"
+make place NUM_CORES="$NUM_CORES"
+
+step "sign-off: constraints before routing"
+signoff run signoff/nampula_dru.toml --early "$RESULTS/3_place.odb"
+
+step "floorplan and scan targets"
+make check-floorplan
+
+step "lane recurrence slack"
+make recurrence
+
+step "checks fail on bad inputs"
+scripts/test_checks.sh
+
+step "done"
