@@ -464,7 +464,8 @@ def random_frames(case, count, step, widths=(1, 2, 3, 5, 8, 13, 24, 40, 64), mos
         if rng.random() < 0.7:
             low = rng.randint(0, 600)
             config.update(disp_min=low, disp_max=rng.randint(low, 4095))
-        start = case.depth_frame(rows, after=color_mark, config=config)
+        start = case.depth_frame(rows, after=color_mark, config=config,
+                                 open_last=frame < count - 1 and rng.random() < 0.25)
 
         lines = len(rows)
         if frame < count - 1:
@@ -583,7 +584,9 @@ def case_widths():
             rows.append(row)
         config = dict(k=k, disp_min=rng.choice((0, 400)), disp_max=4095, width=width,
                       direction=width & 1)
-        start = case.depth_frame(rows, after=color_mark, config=config)
+        # Some last rows end only at the next frame start
+        start = case.depth_frame(rows, after=color_mark, config=config,
+                                 open_last=width in (2, 5, 8))
         color_mark = case.color_frame(count, after=start, period=1)
     return case
 
@@ -768,7 +771,7 @@ def case_reset_min():
     case.reset()
     rng = case.rng
     held = None
-    for segment in range(6):
+    for segment in range(9):
         case.isp(ready=rng.randint(40, 100), row_stall=10, stall=(20, 200))
         case.gap(rng.choice((0, 20, 50)), 4)
         begin = len(case.color)
@@ -881,7 +884,7 @@ def case_random():
     case.reset()
     case.gap(25, 5)
     step = case.pair()
-    random_frames(case, 14, step)
+    random_frames(case, 30, step, widths=(1, 2, 3, 5, 8, 13, 24, 40, 64, 96))
     return case
 
 
