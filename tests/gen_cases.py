@@ -576,6 +576,8 @@ def case_widths():
                 length = 1024 if index == 0 else 700
             else:
                 length = {1: max(1, width - 2), 2: width + 3}.get(index, width)
+                if width in (5, 8) and index == 3:
+                    length = width - 2
             if width <= 9 and index != 3:
                 # Largest disparities on narrow rows
                 row = [rng.choice((1221, 1222, 1300, 2000, 0, 1500)) for _ in range(length)]

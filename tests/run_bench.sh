@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
 # Nampula-DRU bench runs
-#
-# Usage: tests/run_bench.sh [--coverage] [RUN_NAME_PART ...]
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
