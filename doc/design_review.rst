@@ -194,21 +194,21 @@ so they were reviewed again in the same way, from the specification alone.
        readings.
      - serious
      - The width of every outstanding request is fixed at the re-pair.
-     - ``repair``
+     - ``repairing``
    * - R3-5
      - A lost ``color_frame`` lets depth lead by two frames, and no trigger
        saw it, so pairing stayed one frame early.
      - serious
      - Re-pair when a frame start is taken while depth already leads by one
        frame.
-     - ``repair``
+     - ``repairing``
    * - R3-6
      - A row begun in ``RUN`` and still stored at a re-pair kept its tag and
        could serve the new color frame 0.
      - serious
      - Every occupied bank takes its drop flag at a re-pair, and every row
        begun up to the marked pairing start is dropped.
-     - ``repair``
+     - ``repairing``
    * - R3-7
      - A searching bank counted as occupied delays the next row by a period,
        3,037 cycles for 1,000 pixels at width 320.
@@ -228,4 +228,4 @@ so they were reviewed again in the same way, from the specification alone.
      - minor
      - A re-pairing ``color_frame`` never counts for step 1, and its line is
        ignored. Example corrected.
-     - ``repair``, model unit check
+     - ``repairing``, model unit check
