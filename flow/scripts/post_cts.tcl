@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(NAMPULA_SDC)
 estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,14 @@
-# Supplies after placement
+# Repair after placement
+
+# Repair setup on the legal placement, so that the placed design is judged
+# and clocked from repaired timing. Hold waits for the built clock tree, and
+# the scan flops keep their one size.
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
 
 # Tie the cells that placement and repair added to the grid. The rules are
 # the power grid script's, kept in the database.

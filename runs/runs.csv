@@ -1,0 +1,6 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,utilization_pct
+r01,5e6c1a9,place,-3.948,-698.721,-0.484,,,1114203,28395,55.68
+r02,9fa3ba9,place,-4.551,-660.583,-0.662,,,1114307,28385,60.11
+r03,27b42ea,place,-0.049,-0.246,0.004,,,1119779,28833,60.41
+r04,27b42ea,place,-0.049,-0.246,-0.490,,,1115969,28599,60.20
+r05,bae6edb,place,-0.049,-0.246,-0.490,0,,1116025,28605,60.20
