@@ -182,9 +182,16 @@ module dru_row_writer #(
   // Row state machine
   assign last_word = row_begin_width_m1[9:2];
 
+  // Place the disparity with constant selects. Yosys writes a variable
+  // part-select as a partly out-of-range select, which Verilator reads as zero.
   always_comb begin
     packed_word = {12'd0, pack};
-    packed_word[12 * column[1:0] +: 12] = head_disp;
+    case (column[1:0])
+      2'd0:    packed_word[11:0]  = head_disp;
+      2'd1:    packed_word[23:12] = head_disp;
+      2'd2:    packed_word[35:24] = head_disp;
+      default: packed_word[47:36] = head_disp;
+    endcase
   end
 
   always_comb begin
