@@ -43,13 +43,14 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_CANONICALIZE_TCL  = $(FLOW_SCRIPTS)/synth_keep.tcl
 export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
 
-# The area script maps for delay on this kit, and the buffers ABC leaves are
-# removed again at the floorplan
+# The area script gives the faster logic on this kit. The buffers that ABC
+# leaves are removed again at the floorplan.
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 
 #-------------------------------------------------------------------------------
 # Floorplan
+# Die 1.5:1, core at 53% of the first synthesis' area (runs/r01_first_synthesis.rst)
 export DIE_AREA  = 0 0 1695.84 1130.22
 export CORE_AREA = 11.04 11.34 1684.80 1118.88
 
@@ -60,7 +61,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export MACRO_PLACE_HALO    = 20 20
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
 
-# Scan flops go in before the grid, since the swap crashes on IHP after it
+# Swap in the scan flops after the floorplan's area is taken and before the
+# grid is built
 export PRE_PDN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export PDN_TCL     = $(FLOW_SCRIPTS)/pdn.tcl
 
