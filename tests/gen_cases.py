@@ -655,6 +655,10 @@ def case_converters():
         (5, [2, 3, 4, 10, 11]),
         (0, [1, 100, 0]),
         (4095 * 3 + 1, [3, 6, 2]),
+        # Even disparities whose depth just reaches the limit, with and without the low carry
+        (131072, [65535, 65534]),
+        (131071, [65535]),
+        (262144, [65535]),
     ]
     for _ in range(6):
         k = rng.randint(1, (1 << 24) - 1)
