@@ -332,3 +332,64 @@ synchronizer. Clock gates are ``dru_clock_gate`` instances in the RTL, one
 for each unit with an idle state and one for each wide storage register, with
 the test enable on ``scan_en``. The macros are not in the chains, and their
 enables are held low while ``scan_en`` is high.
+
+Floorplan
+---------
+
+The outline is sized from the first synthesis (run r01): 982,469 um2 of
+cells, ties and macros at the floorplan, which at the starting utilization of
+53% gives a core of 1,853,756 um2. At 1.5:1 and on the kit's site and row grid
+that is a core of 1,673.76 x 1,107.54 um and a die of 1,695.84 x 1,130.22 um
+(aspect 1.5005).
+
+=================================== ============================================
+Region                              Size and contents
+=================================== ============================================
+lane array, west                    2 x 596.48 + 60 + 2 x 20 = 1,292.96 um wide;
+                                    lanes 0 and 1 above lanes 2 and 3
+lane                                bank 0 (R0) above, bank 1 (MX) below, pins
+                                    facing the lane channel between them
+lane channel                        (1,107.54 - 180 - 40 - 20 - 4 x 118.78) / 2
+                                    = 196.21 um high, holding the lane logic with
+                                    the read-data registers under the DOUT pins
+channel between lane columns        60 um: write bus down, lane results east
+north strip                         180 um: configuration, depth converter, row
+                                    writer, under the ``s_depth_`` pins
+east strip                          1,673.76 - 1,292.96 = 380.80 um: output
+                                    stage, under the ``m_isp_`` and ``color_``
+                                    pins
+macro halo                          20 um, no standard cell inside it
+=================================== ============================================
+
+The clock, reset and test pins are on the south edge. Pins use Metal2 and
+Metal3.
+
+Clocking
+--------
+
+``clk_core`` is the only functional clock. One tree from the south pin feeds
+every register, every clock gate and the eight macro clock pins, and the
+macros' clocks are balanced with their lanes' read-data registers. The
+kit's Liberty limits fanout to 8, which binds the tree too. ``scan`` mode
+runs the same clock at 40 ns with ``test_mode`` high, which bypasses the
+reset synchronizer, and ``scan_en`` free.
+
+The recurrence budget at the slow corner is 7.52 ns less 225 ps of
+uncertainty and 5% of derate on each side. The first cycle holds the macro
+access (about 5.3 ns into the read-data registers). The second cycle holds
+about 17 cells from the read-data registers to the macro address pins, 3.8 ns
+before wires in the lane's own synthesis, and the macro's address setup is
+negative. The macros' hold times (up to 1.4 ns) need delay on short paths
+into their pins. That delay goes on side branches, such as the seed start
+registers, and never on the recurrence's shared segment.
+
+Power
+-----
+
+The grid has Metal1 rails under the cell rows, TopMetal1 straps (4 um wide,
+75.6 um pitch, upright) that are also the block's supply pins, and Metal5
+straps (3 um, 24 um pitch, across the macros) that reach every macro's
+Metal4 supply pins. Nothing is drawn on TopMetal2, which belongs to the
+chip. The chip feeds the block where its TopMetal2 straps cross the
+TopMetal1 pins (see :doc:`integration`), and the static drop is held
+within 3% on VDD and on VSS.
