@@ -21,10 +21,10 @@ Supply
 VDD and VSS are pins on the block's TopMetal1 straps (upright, 4 um wide,
 75.6 um pitch). Feed them from TopMetal2 straps across the block, every
 100 um for each supply, with VDD at 25 um and VSS at 75 um from the block's
-bottom edge in each 100 um period. The block's own share of the static drop
-is held within 3% of the supply with feed points at exactly these crossings,
-so the chip's grid must keep its own drop to the block's pins within what is
-left of the chip's budget.
+bottom edge in each 100 um period. The specification gives the block 3% of
+the supply for its own static drop, judged with feed points at exactly these
+crossings. The drops of the levels add, so the chip's grid must keep its own
+drop to the block's pins within what is left of the chip's budget.
 
 Timing
 ------
