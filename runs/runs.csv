@@ -4,3 +4,5 @@ r02,9fa3ba9,place,-4.551,-660.583,-0.662,,,1114307,28385,60.11
 r03,27b42ea,place,-0.049,-0.246,0.004,,,1119779,28833,60.41
 r04,27b42ea,place,-0.049,-0.246,-0.490,,,1115969,28599,60.20
 r05,bae6edb,place,-0.049,-0.246,-0.490,0,,1116025,28605,60.20
+r06,4f45ff5,place,-0.021,-0.080,-0.469,0,,1118186,28820,60.32
+r06,4f45ff5,cts,-0.098,-1.033,0.039,,,1203203,31614,64.91

@@ -1,7 +1,8 @@
 # Placed timing report
 
 # Usage: openroad -exit scripts/report_timing.tcl, with RESULTS_DIR (or DB),
-# SRAM_VIEWS, MODE (func or scan) and CORNER (slow or fast) set
+# SRAM_VIEWS, MODE (func or scan) and CORNER (slow or fast) set, and TREE=1
+# once the clock tree is built
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -21,6 +22,7 @@ read_liberty $platform/lib/$cells.lib
 read_liberty $::env(SRAM_VIEWS)/$macro.lib
 read_db $database
 source $platform/setRC.tcl
+set ::clock_tree_built [expr {[info exists ::env(TREE)] && $::env(TREE)}]
 read_sdc $root/constraints/nampula_dru.$mode.sdc
 estimate_parasitics -placement
 
