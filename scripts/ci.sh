@@ -31,8 +31,11 @@ done
 : "${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts}"
 : "${PDK_ROOT:?PDK_ROOT must point at the IHP PDK}"
 
-step "sign-off: lock, design and bench"
-signoff run signoff/nampula_dru.toml --only lock,design,bench
+step "reference model checks"
+python3 -m unittest discover -s model
+
+step "sign-off: lock, design, bench, coverage and mutants"
+signoff run signoff/nampula_dru.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES"
 
 step "flow through placement, with its checks"
 make place NUM_CORES="$NUM_CORES"
