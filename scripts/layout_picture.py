@@ -1,8 +1,4 @@
 # Layout picture
-"""Draws a DEF of the block into a PNG, with the kit's LEF views.
-
-Usage: layout_picture.py DEF PNG [WIDTH_PX]
-"""
 
 import os
 import sys

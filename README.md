@@ -48,9 +48,21 @@ table (`doc/design_review.rst`), the reference model, the full RTL at
 flow through placement with its checks.
 
 Open: clock tree, routing, GDS and the full sign-off run, hold at the fast
-corner, IR drop, the hand-off views, coverage and mutants as CI gates from
-RTL freeze, the scan shift simulation and the four-state reset simulation.
-The items that sign-off still fails are listed in `signoff/pending`.
+corner, IR drop, the hand-off views, the scan shift simulation and the
+four-state reset simulation. No full `signoff run` has been made yet, so
+`signoff/pending` does not exist yet. It will list every miss of the first
+full run.
+
+Known weaknesses of the bench: nine mutants of the sign-off draw survive (the
+draw passes its bars with 26 of 30 and 15 of 20). Each is listed with its
+line in the mutant report of `make ci`. Two of them (in `dru_reciprocal` and
+in the lane's idle tail) are believed unreachable from the ports, which is a
+reading of the RTL and not a proof. The others need directed cases that do not
+exist yet: a re-pair while a row is half written, a bank freed while the last
+lane finishes, a lane result written and popped in one cycle, a third frame
+start while both descriptor slots are full, and a narrow row skipped in slot
+5. The bench does not run a re-pair caused by a late ISP, since which rows
+still carry data then depends on the output stage's row records.
 
 ## Using the repository
 
@@ -60,7 +72,7 @@ flow scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI run: sign-off's lock, design, bench and mutant checks, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check and the recurrence report |
+| `make ci` | the CI run: the model checks, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check and the recurrence report |
 | `tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `python3 -m unittest discover -s model` | the reference model's own checks |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each from the stage before |
