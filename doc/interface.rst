@@ -202,7 +202,8 @@ Stalls
 ------
 
 ``s_depth_tready`` is low while the writer FIFO has no free slot for another
-word. The FIFO fills when neither of the two row banks can take the next row.
+word, and while two frame starts already wait for their rows. The FIFO fills
+when neither of the two row banks can take the next row.
 ``m_isp_tready`` may be low for any number of cycles. The block keeps every
 row and request meanwhile, within the limits above. When the ISP takes a word
 in every cycle, rows follow one another with no gap, and the block sends one

@@ -292,15 +292,20 @@ No pipeline stalls from a port. Stalls travel as registered credit counts:
 
 * The depth port takes a word only with a free slot in the writer FIFO, counted
   from the port through the converter. The writer FIFO holds at least as many
-  words as the credit loop has cycles (port register, converter latency 14,
-  FIFO write, credit return and the ``s_depth_tready`` register, 18 words), so
-  the port can take one word every cycle while the writer drains it.
+  words as its credit loop has cycles, so the port can take one word every
+  cycle while the writer drains it. The loop is 19 cycles (port register,
+  configuration stage, converter latency 14, the writer's head register, the
+  credit return and the ``s_depth_tready`` register), and the FIFO holds 20
+  words.
+* The frame descriptors wait in a two-entry queue between ``dru_config`` and
+  the writer, with its own credit, so the port also stops while two frame
+  starts wait for their rows.
 * A lane starts a pixel only with a free slot in its result FIFO of four.
 * The merge sends a word into the output converter only with a free slot in
   the output FIFO, which holds at least as many words as its credit loop has
-  cycles (converter latency 18 plus the FIFO write, the pop and the credit
-  return, 22 words). A smaller FIFO caps the rate at its depth in words for
-  each round trip.
+  cycles. The loop is 20 cycles (converter latency 18, the FIFO write and the
+  credit return), and the FIFO holds 21 words. A smaller FIFO caps the rate at
+  its depth in words for each round trip.
 * Row control sends a row only with a free row record in the output stage,
   which keeps its own copy of each row's descriptor, since a bank is freed
   before its results have left.
