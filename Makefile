@@ -16,7 +16,7 @@ KIT_LIB   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 VIEWS     := $(CURDIR)/build/views
 SRAM_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(VIEWS)/$(SRAM)_$(corner).lib)
 
-.PHONY: views synth floorplan place cts route final check-place check-floorplan recurrence \
+.PHONY: views synth floorplan place cts grt route final check-place check-floorplan recurrence \
         power-sources ci clean-flow
 
 # Copy the SRAM's Liberty with A_DOUT's max_capacitance in pF. The kit gives
@@ -57,17 +57,34 @@ recurrence: views
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(RESULTS)/2_floorplan.odb signoff/nampula_dru.power.toml
 
+# Run each stage again from the database of the stage before, since the
+# stock targets see no change in the settings or hooks
 cts: views
-	$(ORFS) cts
+	$(ORFS) do-cts
+	DB=$(RESULTS)/4_cts.odb $(OPENROAD) flow/scripts/check_address_hold.tcl
+
+grt: views
+	$(ORFS) do-grt
 
 route: views
-	$(ORFS) route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: views
-	$(ORFS) finish
+	$(ORFS) do-finish do-gds
 
 ci:
 	scripts/ci.sh
 
 clean-flow:
 	rm -rf $(WORK)
+
+# Flush every scan chain of a database (default the placed one)
+.PHONY: scan-flush reset-xcheck
+SCAN_DB ?= $(RESULTS)/3_place.odb
+
+scan-flush:
+	scripts/scan_flush.sh $(SCAN_DB)
+
+# Check the control outputs for X after a minimum reset
+reset-xcheck:
+	scripts/reset_xcheck.sh

@@ -84,7 +84,11 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/post_place.tcl
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+
+# Buffer the trunks every 200 um. At 100 um most of the tree's levels were
+# repeaters with a fanout of one, which put the registers 2.6 ns behind the
+# clock pin and the clock gates 1.9 ns ahead of their registers (run r06).
+export CTS_BUF_DISTANCE = 200
 
 # Port budgets follow the built tree, so repair runs after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -95,4 +99,9 @@ export HOLD_SLACK_MARGIN      = 0.05
 # Routing
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+
+# Fill without the kit's decap cells, which break its Metal1 rules when they
+# are dropped into a routed block
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,12 +1,24 @@
 # Repair after the clock tree
 
 # Read the SDC again on the built tree, so that port budgets count from the
-# mean clock arrival, then repair and legalize
+# mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(NAMPULA_SDC)
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing_helper
+
+# Repair setup at both corners
+repair_timing_helper -setup
+
+# Repair hold with the row banks' address nets held. Holding every net of the
+# recurrence also held the scan inputs that share its registers' outputs,
+# which were then left 0.18 ns short of hold (run r07).
+source [file join [file dirname [info script]] address_nets.tcl]
+hold_address_nets 1
+repair_timing_helper -hold
+hold_address_nets 0
+
+# Legalize and report
 detailed_placement
 check_placement -verbose
 global_connect
