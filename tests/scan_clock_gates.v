@@ -1,0 +1,27 @@
+// Clock gate models for the scan flush
+
+// Yosys reads no function for the kit's clock gates from the Liberty. These
+// follow the kit's Verilog models, which latch the enable while CLK is low.
+module sg13g2_lgcp_1 (GCLK, GATE, CLK);
+  output GCLK;
+  input  GATE, CLK;
+
+  reg enable;
+
+  always_latch
+    if (!CLK) enable = GATE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input  GATE, CLK, SCE;
+
+  reg enable;
+
+  always_latch
+    if (!CLK) enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule
