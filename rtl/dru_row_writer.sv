@@ -230,8 +230,10 @@ module dru_row_writer #(
             pack_next   = emit ? '0 : packed_word[35:0];
             complete    = emit && (column[9:2] == last_word);
             row_done    = complete && head_last;
-            if (complete) begin
-              state_next = head_last ? IDLE : DISCARD;
+            if (complete && head_last) begin
+              state_next = IDLE;
+            end else if (complete) begin
+              state_next = DISCARD;
             end else if (head_last) begin
               pad_addr_next = column[9:2] + 8'd1;
               state_next    = PAD;

@@ -49,6 +49,12 @@ make check-floorplan
 step "lane recurrence slack"
 make recurrence
 
+step "four-state reset check"
+make reset-xcheck
+
+step "scan shift through every chain"
+make scan-flush
+
 step "checks fail on bad inputs"
 scripts/test_checks.sh
 
