@@ -6,3 +6,5 @@ r04,27b42ea,place,-0.049,-0.246,-0.490,,,1115969,28599,60.20
 r05,bae6edb,place,-0.049,-0.246,-0.490,0,,1116025,28605,60.20
 r06,4f45ff5,place,-0.021,-0.080,-0.469,0,,1118186,28820,60.32
 r06,4f45ff5,cts,-0.098,-1.033,0.039,,,1203203,31614,64.91
+r07,0fde054,cts,-0.020,,-0.180,,,1195086,31361,64.47
+r08,10b2150,cts,-0.155,-0.406,0.050,,,1195592,31392,64.50
