@@ -71,11 +71,14 @@ clean result, then rerouted after each round of antenna repair:
    [INFO GRT-0012] Found 2 antenna violations.
    [INFO GRT-0015] Inserted 2 diodes.
    [INFO DRT-0199]   Number of violations = 136.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
 
-The third reroute was still running when this record was written, so there
-is no ``5_route.odb`` yet. Its timing, the recurrence on the routed database,
-the fill cells and the final stage with GDS (``make final``) were not run.
-Each antenna round costs about six minutes, most of it in pin access.
+The route stage took 40 minutes, with fill cells and no DRC violation left.
+Each antenna round cost about six minutes, most of it in pin access. On the
+routed database the estimated figures equal those of global routing, and no
+hold buffer sits on the recurrence. The final stage with GDS (``make
+final``) was not run, and no extracted timing was read.
 
 Figures
 -------
@@ -102,7 +105,7 @@ utilization                     64.50%       64.95%
 The timing rows come from ``scripts/report_timing.tcl``, one corner a
 session on the mode's SDC, and the recurrence rows from
 ``scripts/recurrence_slack.tcl``. Both estimate parasitics from the
-placement, also on the global route's database. The hold-buffer row comes from
+placement, also on the routed database. The hold-buffer row comes from
 ``flow/scripts/check_address_hold.tcl``.
 
 Open
@@ -116,5 +119,5 @@ trees of the depth converter and the row writer still put their gates
 1.15 and 1.25 ns ahead of their registers. The row banks' clock pins were
 measured against their read-data registers but not balanced by hand. No
 ``sg13g2_antennanp`` cells were placed at the row banks' inputs, so the
-antennas on nets into the macros are not judged. The next run should finish
-detailed routing from this ``5_1_grt.odb``, then run the final stage.
+antennas on nets into the macros are not judged. The next run should start the final
+stage from this ``5_route.odb``.
