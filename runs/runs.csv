@@ -9,4 +9,4 @@ r06,4f45ff5,cts,-0.098,-1.033,0.039,,,1203203,31614,64.91
 r07,0fde054,cts,-0.020,,-0.180,,,1195086,31361,64.47
 r08,10b2150,cts,-0.155,-0.406,0.050,,,1195592,31392,64.50
 r08,10b2150,grt,-0.118,-0.173,0.048,0,,1203940,31944,64.95
-r08,10b2150,route,-0.118,-0.173,0.048,0,0,1203950,31949,64.95
+r08,10b2150,route,-0.118,-0.173,0.048,0,0,1203967,31949,64.95
