@@ -16,29 +16,34 @@ with bank 0 above and bank 1 below its logic channel, the depth converter,
 configuration and row writer along the north edge, and the output stage in
 the east strip.
 
-**The block is not signed off.** It has been placed, not routed. The
-figures below come from commit `7065a45` (run r05, `runs/`) and, for the
-bench, from commit `5302d23`.
+**The block is not signed off.** It has been routed once (run r08, commit
+`10b2150`) with no router violation and no antenna violation, but its GDS,
+extracted timing and the sign-off run are still to come. The figures below
+name their runs (`runs/runs.csv`). Routed timing comes from the flow's own
+estimate of the parasitics, not from extraction.
 
 ## Targets and results
 
-| Target (the specification's) | Measured | Where |
+| Target (the specification's) | Measured | Run |
 |---|---|---|
-| `clk_core` 7.52 ns at the slow corner, 5% OCV, 225 ps setup uncertainty | placed WNS -0.049 ns, TNS -0.246 ns (ideal clocks; target at placement -0.38 ns) | r05 |
-| hold at the fast corner, 50 ps uncertainty | not judged yet: no clock tree | open |
-| scan shift 25 MHz | placed WNS +2.818 ns at the slow corner | r05 |
-| port budgets (3.0, 3.4, 4.9 ns), `sg13g2_buf_4` drivers, 20 fF loads | `signoff run --early`: sdc, constrained and exceptions pass | r05 |
-| full scan and clock gating | 5,149 flops, all `sg13g2_sdfrbp_1`, in 8 chains; 11 clock gates in the RTL | r05 |
-| outline 1.5:1, starting utilization 53% | die 1,695.84 x 1,130.22 um (1.5005), 53.00% at the floorplan | r02 |
-| pin edges (depth north, color and ISP east) | floorplan check passes | r05 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check passes | r05 |
+| `clk_core` 7.52 ns at the slow corner, 5% OCV, 225 ps setup uncertainty | routed WNS -0.118 ns, TNS -0.173 ns (estimated parasitics); placed WNS -0.021 ns | r08, r06 |
+| hold at the fast corner, 50 ps uncertainty | routed hold WNS +0.048 ns at the fast corner, +0.119 ns at the slow one | r08 |
+| scan shift 25 MHz | routed setup WNS +2.785 ns at the slow corner, hold +0.048 ns at the fast one | r08 |
+| port budgets (3.0, 3.4, 4.9 ns), `sg13g2_buf_4` drivers, 20 fF loads | `signoff run --early`: sdc, constrained and exceptions pass | r06 |
+| full scan and clock gating | 5,151 flops, all `sg13g2_sdfrbp_1`, in 8 chains of 643 and 644 that flush clean; 11 clock gates in the RTL | r06 |
+| outline 1.5:1, starting utilization 53% | die 1,695.84 x 1,130.22 um (1.5005), 53.14% at the floorplan | r06 |
+| pin edges (depth north, color and ISP east) | floorplan check passes | r06 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check passes, routed on Metal1 to Metal5 | r08 |
 | static IR drop within 3% per rail | not run | open |
 | throughput, at most 3,030 cycles per 1,000 pixels | 2,999.4 | bench `workload` |
-| recurrence second cycle, worst slack per lane | 1.991, 1.828, 2.002, 1.785 ns (placed) | r05 |
-| about 31,000 cells | 23,360 synthesized without ABC buffers, 28,605 placed | r01, r05 |
+| recurrence second cycle, worst slack per lane | 1.424, 0.966, 0.940, 1.675 ns (routed, estimated parasitics), no hold buffer on it | r08 |
+| about 31,000 cells | 23,586 synthesized without ABC buffers, 31,949 routed | r06, r08 |
 
-With `LANES` at its maximum of 4 the count stays under the planned 31,000.
-Nothing was added to reach it (see `runs/r01_first_synthesis.rst`).
+With `LANES` at its maximum of 4 the synthesized count stays under the
+planned 31,000. Nothing was added to reach it (see
+`runs/r01_first_synthesis.rst`). The routed setup miss is in two paths: the
+depth port's `s_depth_tvalid` into the `s_depth_tready` register (13 levels
+inside a 3.0 ns budget) and lane 2's address path (34 levels).
 
 ## What is closed and what is open
 
@@ -47,9 +52,12 @@ table (`doc/design_review.rst`), the reference model, the full RTL at
 `LANES` = 4, the bench with twelve runs, the constraints by mode, and the
 flow through placement with its checks.
 
-Open: clock tree, routing, GDS and the full sign-off run, hold at the fast
-corner, IR drop, the hand-off views, the scan shift simulation and the
-four-state reset simulation. No full `signoff run` has been made yet, so
+Closed since: a first clock tree and route (r07, r08), the scan shift
+simulation through every chain (`make scan-flush`) and the four-state reset
+check (`make reset-xcheck`), both in CI.
+
+Open: the routed setup miss, GDS and the full sign-off run with extracted
+timing, IR drop, the hand-off views, and RTL freeze. No full `signoff run` has been made yet, so
 `signoff/pending` does not exist yet. It will list every miss of the first
 full run.
 
@@ -72,10 +80,11 @@ flow scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI run: the model checks, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check and the recurrence report |
+| `make ci` | the CI run: the model checks, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, the recurrence report, the four-state reset check and the scan flush |
 | `tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `python3 -m unittest discover -s model` | the reference model's own checks |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each from the stage before |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, each from the stage before |
+| `make scan-flush`, `make reset-xcheck` | the scan shift through every chain of a database's netlist, and the four-state reset check of the RTL |
 | `make check-floorplan`, `make recurrence` | the floorplan and scan check, and the per-lane slack of the recurrence |
 
 Build results go to `build/`, which is not part of the repository.
