@@ -8,10 +8,11 @@ order. It is one flat hard macro on IHP SG13G2, clocked by `clk_core` at
 133 MHz, with eight RM_IHPSG13_1P_256x48_c2_bm_bist macros and about 23,000
 standard cells before scan and repair.
 
-![Placed block, run r05](doc/images/placed.png)
+![Routed block, run r08](doc/images/routed.png)
 
-The picture shows the placed block of run r05 (drawn by
-`scripts/layout_picture.py`): four lanes in a 2 x 2 array on the west, each
+The picture shows the routed block of run r08 (drawn by
+`scripts/layout_picture.py`; the placed block of run r05 is in
+`doc/images/placed.png`): four lanes in a 2 x 2 array on the west, each
 with bank 0 above and bank 1 below its logic channel, the depth converter,
 configuration and row writer along the north edge, and the output stage in
 the east strip.
