@@ -18,8 +18,9 @@ configuration and row writer along the north edge, and the output stage in
 the east strip.
 
 **The block is not signed off.** It has been routed once (run r08, commit
-`10b2150`) with no router violation and no antenna violation, but its GDS,
-extracted timing and the sign-off run are still to come. The figures below
+`10b2150`) with no router violation and no antenna violation, and streamed to
+GDS. Sign-off's timing group on it (run r09) fails, and the rest of the
+sign-off run is still to come. The figures below
 name their runs (`runs/runs.csv`). Routed timing comes from the flow's own
 estimate of the parasitics, not from extraction.
 
@@ -42,9 +43,11 @@ estimate of the parasitics, not from extraction.
 
 With `LANES` at its maximum of 4 the synthesized count stays under the
 planned 31,000. Nothing was added to reach it (see
-`runs/r01_first_synthesis.rst`). The routed setup miss is in two paths: the
-depth port's `s_depth_tvalid` into the `s_depth_tready` register (13 levels
-inside a 3.0 ns budget) and lane 2's address path (34 levels).
+`runs/r01_first_synthesis.rst`). In the flow's estimate the routed setup
+miss is in the depth port's `s_depth_tvalid` into the `s_depth_tready`
+register (13 levels inside a 3.0 ns budget) and lane 2's address path (34
+levels). With sign-off's extraction (r09) it is 0.322 ns, at the lanes' seed
+start registers.
 
 ## What is closed and what is open
 
@@ -57,10 +60,13 @@ Closed since: a first clock tree and route (r07, r08), the scan shift
 simulation through every chain (`make scan-flush`) and the four-state reset
 check (`make reset-xcheck`), both in CI.
 
-Open: the routed setup miss, GDS and the full sign-off run with extracted
-timing, IR drop, the hand-off views, and RTL freeze. No full `signoff run` has been made yet, so
-`signoff/pending` does not exist yet. It will list every miss of the first
-full run.
+Open: sign-off's timing group on the routed database (run r09) misses setup
+by 0.322 ns and fast-corner hold by 0.045 ns with extracted parasitics, and
+fails slew, capacitance and fanout on the write bus and one gated clock root.
+These stand in `signoff/pending` with their figures. The rest of the full
+sign-off run (gate simulation, equivalence, structure, crossings, layout, power,
+IR drop, DRC and LVS) has not been run yet, nor have the hand-off views and RTL
+freeze.
 
 Known weaknesses of the bench: nine mutants of the sign-off draw survive (the
 draw passes its bars with 26 of 30 and 15 of 20). Each is listed with its
