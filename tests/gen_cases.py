@@ -659,6 +659,13 @@ def case_converters():
         (131072, [65535, 65534]),
         (131071, [65535]),
         (262144, [65535]),
+        # Even disparities whose depth saturates with the dividend's low half
+        # large enough that an unsaturated divide would give a smaller depth
+        (139259, [65535]),
+        (163825, [65535]),
+        (294882, [65535]),
+        (4226592, [65535]),
+        (16677007, [65535]),
     ]
     for _ in range(6):
         k = rng.randint(1, (1 << 24) - 1)
