@@ -888,6 +888,26 @@ def case_repairing():
     color_mark = case.color_frame(2, after=start, period=2)
     start = case.depth_frame(scene_rows(case, 2, 14, k), after=color_mark)
     case.color_frame(2, after=start, period=2)
+
+    # A lost color_frame re-pairs while a row of depth frame 1 is half
+    # written, in bank 1 and then in bank 0. Its tag is one above that of
+    # color frame 0 of the next pairing, whose line arrives before the next
+    # frame start closes the dropped row at the writer.
+    for count in (1, 2):
+        case.reset()
+        step = case.pair()
+        start = case.depth_frame(scene_rows(case, count, 10, k), after=step, config=config)
+        case.color_frame(count, after=start)
+        served = case.mark()
+        case.color.append(("waitrows", case.total_rows()))
+        case.color.append(("mark", served))
+        start = case.depth_frame(scene_rows(case, 1, 16, k, length=6), after=served,
+                                 config=dict(width=16), open_last=True)
+        start = case.depth_frame(scene_rows(case, 1, 8, k), after=start, wait=60,
+                                 config=dict(width=8))
+        step = case.pair(after=start)
+        start = case.depth_frame(scene_rows(case, 2, 12, k), after=step, config=dict(width=12))
+        case.color_frame(2, after=start, period=2, with_line=True)
     return case
 
 
