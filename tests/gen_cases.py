@@ -732,7 +732,23 @@ def case_frames():
     start = case.depth_frame(scene_rows(case, 3, 8, k), after=frame6, config=dict(width=8))
     frame7 = case.color_frame(4, after=start, period=1)
     start = case.depth_frame(scene_rows(case, 2, 20, k), after=frame7, config=dict(width=20))
-    case.color_frame(2, after=start, period=1, with_line=True)
+    frame8 = case.color_frame(2, after=start, period=1, with_line=True)
+
+    # Frame 9 holds both banks behind a stalled ISP, so the starts of frames
+    # 10 and 11 wait in the descriptor queue and frame 12's must wait at the
+    # port. Their rows are short, so the writer FIFO still has room.
+    guard = case.total_rows()
+    case.color.append(("waitrows", guard))
+    case.color.append(("forcestall", 1500))
+    start = case.depth_frame(scene_rows(case, 2, 64, k), after=frame8, config=dict(width=64))
+    frame9 = case.color_frame(2, after=start, period=1)
+    start = case.depth_frame(scene_rows(case, 1, 3, k), after=frame9, wait=300,
+                             config=dict(width=3))
+    frame10 = case.color_frame(1, after=start, guard=guard)
+    start = case.depth_frame(scene_rows(case, 1, 5, k), after=frame10, config=dict(width=5))
+    frame11 = case.color_frame(1, after=start, guard=guard)
+    start = case.depth_frame(scene_rows(case, 1, 4, k), after=frame11, config=dict(width=4))
+    case.color_frame(1, after=start)
     return case
 
 
