@@ -590,6 +590,22 @@ def case_widths():
         start = case.depth_frame(rows, after=color_mark, config=config,
                                  open_last=width in (2, 5, 8))
         color_mark = case.color_frame(count, after=start, period=1)
+
+    # A row of width 1, which lanes 1 to 3 skip, reaches the lanes' next-row
+    # registers one cycle later each time, so that every slot of the lanes'
+    # last period of a 4-wide row sees it arrive, slot 5 among them.
+    k = 600000
+    for delay in range(40):
+        guard = case.total_rows()
+        wide = case.depth_frame([scene_row(rng, 4, k)], after=color_mark,
+                                config=dict(k=k, disp_min=0, disp_max=4095, width=4, direction=0))
+        wide_frame = case.color_frame(0, after=wide, rows=1)
+        narrow = case.depth_frame([scene_row(rng, 1, k)], after=wide_frame, config=dict(width=1))
+        case.color.append(("waitmark", narrow, 80))
+        case.color.append(("pulse", 0, 1))
+        if delay:
+            case.color.append(("wait", delay))
+        color_mark = case.color_frame(1, guard=guard, with_line=True)
     return case
 
 
