@@ -507,6 +507,21 @@ def case_backpressure():
             # Hold the ISP across the frame boundary while color_frame 2 arrives
             case.color.append(("forcestall", 700))
         color_mark = case.color_frame(5, after=start, period=case.rng.randint(5, 60))
+
+    # Rows of 16 and 20 behind an ISP that takes one word in ten cycles for
+    # two rows, then every word for two rows. In the slow spells the lanes
+    # get their result credits back in raster order, so lane 3 reads a bank
+    # well after the other lanes are done with it. Direction 1 and large
+    # disparities keep those reads near column 0, which the writer reaches first.
+    for width in (16, 20):
+        config = dict(k=k, disp_min=16, disp_max=4095, width=width, direction=1)
+        start = case.depth_frame(scene_rows(case, 24, width, k, low=300, high=4095, fit=False),
+                                 after=color_mark, config=config)
+        done = case.total_rows()
+        color_mark = case.color_frame(24, after=start, period=1)
+        for rows in range(2, 24, 2):
+            case.color.append(("waitrows", done + rows))
+            case.isp(ready=10 if rows % 4 else 100)
     return case
 
 
