@@ -522,6 +522,17 @@ def case_backpressure():
         for rows in range(2, 24, 2):
             case.color.append(("waitrows", done + rows))
             case.isp(ready=10 if rows % 4 else 100)
+
+    # Single rows of 28 to 48 whose line comes while the ISP is stalled. Each
+    # lane's last pixels then fill its result FIFO, and the merge reaches a
+    # full FIFO once the ISP takes words again.
+    case.isp(ready=100)
+    for width in range(28, 49):
+        config = dict(k=k, disp_min=16, disp_max=1800, width=width, direction=0)
+        start = case.depth_frame(scene_rows(case, 1, width, k), after=color_mark, config=config)
+        case.color.append(("waitrows", case.total_rows()))
+        case.color.append(("forcestall", 400))
+        color_mark = case.color_frame(1, after=start, wait=60)
     return case
 
 
