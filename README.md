@@ -68,16 +68,20 @@ sign-off run (gate simulation, equivalence, structure, crossings, layout, power,
 IR drop, DRC and LVS) has not been run yet, nor have the hand-off views and RTL
 freeze.
 
-Known weaknesses of the bench: nine mutants of the sign-off draw survive (the
-draw passes its bars with 26 of 30 and 15 of 20). Each is listed with its
-line in the mutant report of `make ci`. Two of them (in `dru_reciprocal` and
-in the lane's idle tail) are believed unreachable from the ports, which is a
-reading of the RTL and not a proof. The others need directed cases that do not
-exist yet: a re-pair while a row is half written, a bank freed while the last
-lane finishes, a lane result written and popped in one cycle, a third frame
-start while both descriptor slots are full, and a narrow row skipped in slot
-5. The bench does not run a re-pair caused by a late ISP, since which rows
-still carry data then depends on the output stage's row records.
+Known weaknesses of the bench: two mutants of the sign-off draw survive
+(`signoff run signoff/nampula_dru.toml --only lock,design,bench,coverage,mutants`,
+which catches 30 of 30 and 18 of 20), and neither is believed to show at the
+ports. Mutant 93 marks lane 1's evaluation context valid in every cycle, so
+seeds of pixels that do not exist are evaluated too. Every seed register is
+reloaded in its first slot of a valid pixel before a result uses it. Mutant
+94 keeps lane 2's slot counter running while the lane is idle, so the lane
+takes a new row up to four cycles late. The results are unchanged and the
+specification bounds no latency, so only a cycle count could see it. The
+draw with `--seed 2` leaves mutants 9 and 23, lost resets of lane registers
+(`min_value`, `eval_pos`) that are always written before they are read.
+These are readings of the RTL and not proofs. The bench does not run a
+re-pair caused by a late ISP, since which rows still carry data then depends
+on the output stage's row records.
 
 ## Using the repository
 
