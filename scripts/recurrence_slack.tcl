@@ -1,12 +1,16 @@
 # Lane recurrence slack
 
 # Usage: openroad -exit scripts/recurrence_slack.tcl, with RESULTS_DIR (or DB)
-# and SRAM_VIEWS set; SDC defaults to the function mode
+# and SRAM_VIEWS set; SDC defaults to the function mode. With SPEF set to a
+# folder of extracted parasitics, the routed database (6_final.odb unless DB
+# is given) is read with the slow corner's SPEF and propagated clocks.
 set root [file normalize [file join [file dirname [info script]] ..]]
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram RM_IHPSG13_1P_256x48_c2_bm_bist
+source $root/scripts/routed_report.tcl
+set spef_dir [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 if {[info exists ::env(DB)]} {
   set database $::env(DB)
+} elseif {$spef_dir ne ""} {
+  set database $::env(RESULTS_DIR)/6_final.odb
 } else {
   set database $::env(RESULTS_DIR)/3_place.odb
 }
@@ -16,32 +20,25 @@ if {[info exists ::env(SDC)]} {
   set sdc $root/constraints/nampula_dru.func.sdc
 }
 
-# Load the slow corner alone
-puts "Reading $database at the slow corner with $sdc"
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $::env(SRAM_VIEWS)/${sram}_slow_1p08V_125C.lib
-read_db $database
-source $platform/setRC.tcl
-read_sdc $sdc
-estimate_parasitics -placement
-
-# Group the macros by lane
-set lanes [dict create]
-foreach inst [get_cells -hierarchical *] {
-  if {[get_property $inst ref_name] ne $sram} {
-    continue
+if {$spef_dir ne ""} {
+  read_routed $database $spef_dir slow $sdc
+} else {
+  # Load the slow corner alone, with parasitics estimated from the placement
+  set libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $::env(SRAM_VIEWS)/${sram}_slow_1p08V_125C.lib]
+  foreach path [concat $libs [list $database $sdc]] {
+    require_file $path
   }
-  set name [get_full_name $inst]
-  if {![regexp {g_lane\\?\[(\d+)\\?\]\.u_lane} $name -> lane]} {
-    puts "Error: macro $name belongs to no lane"
-    exit 1
+  puts "Reading $database at the slow corner with $sdc"
+  foreach lib $libs {
+    read_liberty $lib
   }
-  dict lappend lanes $lane $name
+  read_db $database
+  source $platform/setRC.tcl
+  read_sdc $sdc
+  estimate_parasitics -placement
 }
-if {[dict size $lanes] != 4} {
-  puts "Error: found macros of [dict size $lanes] lanes, expected 4"
-  exit 1
-}
+report_utilization
+set lanes [lane_macros]
 
 # Return the registers whose D a set of pins reaches through buffers alone
 proc registers_fed_by {pins} {
@@ -74,8 +71,8 @@ foreach lane [lsort -integer [dict keys $lanes]] {
     lappend addr_pins {*}[get_pins $macro/A_ADDR*]
   }
   set data_regs [lsort -unique [registers_fed_by $dout_pins]]
-  if {![llength $data_regs]} {
-    puts "LANE $lane no register takes A_DOUT"
+  if {[llength $data_regs] != [llength $dout_pins]} {
+    puts "LANE $lane [llength $data_regs] read-data registers for [llength $dout_pins] A_DOUT pins"
     incr missing
     continue
   }
@@ -86,10 +83,15 @@ foreach lane [lsort -integer [dict keys $lanes]] {
     continue
   }
   set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  if {![string is double -strict $slack] || abs($slack) > 1000} {
+    puts "LANE $lane slack '$slack' is no number"
+    incr missing
+    continue
+  }
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  puts [format "LANE %d WNS %.3f ns" $lane [get_property $path slack]]
-  puts "  [llength $data_regs] read-data registers, worst path $start -> $end"
+  puts [format "LANE %d WNS %.3f ns REGISTERS %d FROM %s TO %s" $lane $slack [llength $data_regs] $start $end]
 }
 
 if {$missing} {
