@@ -1,5 +1,6 @@
 # Nampula-DRU build
 
+SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 PYTHON    ?= python3
@@ -16,8 +17,8 @@ KIT_LIB   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 VIEWS     := $(CURDIR)/build/views
 SRAM_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(VIEWS)/$(SRAM)_$(corner).lib)
 
-.PHONY: views synth floorplan place cts grt route final check-place check-floorplan recurrence \
-        power-sources ci clean-flow
+.PHONY: views synth floorplan place cts grt route final eco eco-parasitics check-place \
+        check-floorplan recurrence power-sources ci clean-flow
 
 # Copy the SRAM's Liberty with A_DOUT's max_capacitance in pF. The kit gives
 # 6.4e-14 under a pF unit, which stops repair_design (RSZ-0169).
@@ -72,6 +73,26 @@ route: views
 final: views
 	$(ORFS) do-finish do-gds
 
+# Repair the routed block on sign-off's extraction of it, and write the result
+# as the final stage of the flow variant eco
+ECO_RESULTS    := $(WORK)/results/ihp-sg13g2/nampula_dru/eco
+ECO_LOGS       := $(WORK)/logs/ihp-sg13g2/nampula_dru/eco
+ECO_PARASITICS ?= $(CURDIR)/build/signoff/eco_parasitics
+
+eco-parasitics:
+	signoff run signoff/nampula_dru.toml -D variant=base --only parasitics \
+	  -j $(NUM_CORES) --out $(ECO_PARASITICS)
+
+eco: views eco-parasitics
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	set -o pipefail; ECO_INPUT=$(RESULTS)/6_final.odb ECO_SPEF=$(ECO_PARASITICS)/parasitics \
+	  ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb NAMPULA_SDC=$(CURDIR)/constraints/nampula_dru.flow.sdc \
+	  SRAM_VIEWS=$(VIEWS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed 's/^[^:]*: //')" \
+	  FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed 's/^[^:]*: //')" \
+	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 ci:
 	scripts/ci.sh
 
@@ -88,3 +109,33 @@ scan-flush:
 # Check the control outputs for X after a minimum reset
 reset-xcheck:
 	scripts/reset_xcheck.sh
+
+# Routed reports that sign-off does not give: the recurrence's second-cycle
+# slack by lane, and clock arrival at its registers and the port registers
+VARIANT    ?= eco
+ROUTED_DB  ?= $(WORK)/results/ihp-sg13g2/nampula_dru/$(VARIANT)/6_final.odb
+SPEF_DIR   ?= $(CURDIR)/build/signoff/nampula_dru/parasitics
+REPORTS    := $(CURDIR)/build/reports/$(VARIANT)
+REPORT_RUN := openroad -no_init -no_splash -exit -threads 2
+
+.PHONY: recurrence-routed clock-report signoff
+recurrence-routed: views
+	mkdir -p $(REPORTS)
+	set -o pipefail; DB=$(ROUTED_DB) SPEF=$(SPEF_DIR) SRAM_VIEWS=$(VIEWS) \
+	  $(REPORT_RUN) scripts/recurrence_slack.tcl | tee $(REPORTS)/recurrence.log
+
+clock-report: views
+	mkdir -p $(REPORTS)
+	set -o pipefail; for corner in slow fast; do \
+	  DB=$(ROUTED_DB) SPEF=$(SPEF_DIR) SRAM_VIEWS=$(VIEWS) CORNER=$$corner \
+	    $(REPORT_RUN) scripts/clock_report.tcl | tee $(REPORTS)/clock_$$corner.log || exit 1; \
+	done
+
+# Rebuild every stage from the sources, repair the routed block, and run
+# sign-off with the project's own checks
+signoff:
+	$(MAKE) --no-print-directory synth floorplan place cts grt route final eco
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
+
+# Hand-off views
+include flow/handoff.mk

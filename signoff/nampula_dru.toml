@@ -3,10 +3,14 @@
 include = ["signoff/nampula_dru.limits.toml", "signoff/nampula_dru.power.toml"]
 design = "design.json"
 
+# The routed block after its ECO (base: before it)
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/nampula_dru/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/nampula_dru/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/nampula_dru/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/nampula_dru/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/nampula_dru/$variant/6_final.gds"
 
 # Modes
 [[mode]]
