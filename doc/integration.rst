@@ -1,10 +1,10 @@
 Nampula-DRU integration notes
 =============================
 
-Nampula-DRU is delivered as one hard macro with GDS, LEF, Liberty at the slow
-and fast corners, the final netlist, SPEF and SDC. This page gives what you
-need to place it in the chip. The ports and their behaviour are in
-:doc:`interface`.
+Nampula-DRU is delivered as one hard macro with GDS, LEF, Liberty at the slow,
+typical and fast corners, the final netlist, SPEF and SDC. This page gives
+what you need to place it in the chip. The ports and their behaviour are in
+the interface description (``interface.rst``).
 
 Placement and pins
 ------------------
