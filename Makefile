@@ -17,7 +17,7 @@ KIT_LIB   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 VIEWS     := $(CURDIR)/build/views
 SRAM_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(VIEWS)/$(SRAM)_$(corner).lib)
 
-.PHONY: views synth floorplan place cts grt route final eco eco-parasitics check-place \
+.PHONY: views synth floorplan place cts grt route final eco eco2 eco-round check-place \
         check-floorplan recurrence power-sources ci clean-flow
 
 # Copy the SRAM's Liberty with A_DOUT's max_capacitance in pF. The kit gives
@@ -73,25 +73,35 @@ route: views
 final: views
 	$(ORFS) do-finish do-gds
 
-# Repair the routed block on sign-off's extraction of it, and write the result
-# as the final stage of the flow variant eco
-ECO_RESULTS    := $(WORK)/results/ihp-sg13g2/nampula_dru/eco
-ECO_LOGS       := $(WORK)/logs/ihp-sg13g2/nampula_dru/eco
-ECO_PARASITICS ?= $(CURDIR)/build/signoff/eco_parasitics
+# Repair the routed block on sign-off's extraction of it, in two rounds: eco
+# from base, and eco2 from eco, since the first round's new nets have no
+# extracted parasitics while it repairs
+ECO_FROM ?= base
+ECO_TO   ?= eco
 
-eco-parasitics:
-	signoff run signoff/nampula_dru.toml -D variant=base --only parasitics \
+eco: views
+	$(MAKE) --no-print-directory eco-round ECO_FROM=base ECO_TO=eco
+
+eco2: views
+	$(MAKE) --no-print-directory eco-round ECO_FROM=eco ECO_TO=eco2
+
+ECO_IN_RESULTS  = $(WORK)/results/ihp-sg13g2/nampula_dru/$(ECO_FROM)
+ECO_OUT_RESULTS = $(WORK)/results/ihp-sg13g2/nampula_dru/$(ECO_TO)
+ECO_LOGS        = $(WORK)/logs/ihp-sg13g2/nampula_dru/$(ECO_TO)
+ECO_PARASITICS  = $(CURDIR)/build/signoff/parasitics_$(ECO_FROM)
+
+eco-round:
+	signoff run signoff/nampula_dru.toml -D variant=$(ECO_FROM) --only parasitics \
 	  -j $(NUM_CORES) --out $(ECO_PARASITICS)
-
-eco: views eco-parasitics
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	set -o pipefail; ECO_INPUT=$(RESULTS)/6_final.odb ECO_SPEF=$(ECO_PARASITICS)/parasitics \
-	  ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb NAMPULA_SDC=$(CURDIR)/constraints/nampula_dru.flow.sdc \
-	  SRAM_VIEWS=$(VIEWS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed 's/^[^:]*: //')" \
+	mkdir -p $(ECO_OUT_RESULTS) $(ECO_LOGS)
+	set -o pipefail; ECO_INPUT=$(ECO_IN_RESULTS)/6_final.odb ECO_SPEF=$(ECO_PARASITICS)/parasitics \
+	  ECO_OUTPUT=$(ECO_OUT_RESULTS)/6_1_fill.odb NAMPULA_SDC=$(CURDIR)/constraints/nampula_dru.flow.sdc \
+	  SRAM_VIEWS=$(VIEWS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed 's/^[^:]*: //')" \
 	  FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed 's/^[^:]*: //')" \
 	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_IN_RESULTS)/6_final.sdc $(ECO_OUT_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_TO) do-6_report do-gds
 
 ci:
 	scripts/ci.sh
@@ -112,7 +122,7 @@ reset-xcheck:
 
 # Routed reports that sign-off does not give: the recurrence's second-cycle
 # slack by lane, and clock arrival at its registers and the port registers
-VARIANT    ?= eco
+VARIANT    ?= eco2
 ROUTED_DB  ?= $(WORK)/results/ihp-sg13g2/nampula_dru/$(VARIANT)/6_final.odb
 SPEF_DIR   ?= $(CURDIR)/build/signoff/nampula_dru/parasitics
 REPORTS    := $(CURDIR)/build/reports/$(VARIANT)
@@ -134,7 +144,7 @@ clock-report: views
 # Rebuild every stage from the sources, repair the routed block, and run
 # sign-off with the project's own checks
 signoff:
-	$(MAKE) --no-print-directory synth floorplan place cts grt route final eco
+	$(MAKE) --no-print-directory synth floorplan place cts grt route final eco eco2
 	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 # Hand-off views

@@ -1,6 +1,6 @@
 # Nampula-DRU hand-off views
 
-HANDOFF_VARIANT    ?= eco
+HANDOFF_VARIANT    ?= eco2
 HANDOFF_RESULTS     = $(WORK)/results/ihp-sg13g2/nampula_dru/$(HANDOFF_VARIANT)
 HANDOFF_PARASITICS ?= $(CURDIR)/build/signoff/nampula_dru/parasitics
 HANDOFF            := $(CURDIR)/build/handoff

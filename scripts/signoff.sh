@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 NUM_CORES="${NUM_CORES:-8}"
-RESULTS=build/flow/results/ihp-sg13g2/nampula_dru/eco
+RESULTS=build/flow/results/ihp-sg13g2/nampula_dru/eco2
 START=$SECONDS
 failed=()
 
@@ -24,7 +24,7 @@ check() {
 # Fail at once without the routed block
 for file in 6_final.odb 6_final.gds; do
   if [[ ! -f $RESULTS/$file ]]; then
-    echo "FAIL: $RESULTS/$file is missing; run make eco first"
+    echo "FAIL: $RESULTS/$file is missing; run make eco2 first"
     exit 1
   fi
 done

@@ -3,9 +3,9 @@
 include = ["signoff/nampula_dru.limits.toml", "signoff/nampula_dru.power.toml"]
 design = "design.json"
 
-# The routed block after its ECO (base: before it)
+# The routed block after its two ECO rounds (base: before them)
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/nampula_dru/base/1_2_yosys.v"
