@@ -101,6 +101,7 @@ eco-round:
 	  FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed 's/^[^:]*: //')" \
 	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log
 	cp $(ECO_IN_RESULTS)/6_final.sdc $(ECO_OUT_RESULTS)/6_1_fill.sdc
+	cp $(ECO_IN_RESULTS)/6_final.sdc $(ECO_OUT_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_TO) do-6_report do-gds
 
 ci:
@@ -142,10 +143,11 @@ clock-report: views
 	done
 
 # Rebuild every stage from the sources, repair the routed block, and run
-# sign-off with the project's own checks
+# sign-off with the project's own checks (SIGNOFF_ARGS=--record renews
+# runs/signoff.csv)
 signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts grt route final eco eco2
-	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
+	NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh
 
 # Hand-off views
 include flow/handoff.mk

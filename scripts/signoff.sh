@@ -32,7 +32,7 @@ done
 # Only SIGNOFF PASS counts; OPEN leaves pending items and is no sign-off
 signoff_verdict() {
   mkdir -p build/signoff
-  signoff run signoff/nampula_dru.toml -j "$NUM_CORES" | tee build/signoff/nampula_dru.log
+  signoff run signoff/nampula_dru.toml -j "$NUM_CORES" ${SIGNOFF_ARGS:-} | tee build/signoff/nampula_dru.log
   local verdict
   verdict=$(grep -o 'SIGNOFF [A-Z]*' build/signoff/nampula_dru.log | tail -1)
   echo "verdict: ${verdict:-none}"
