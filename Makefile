@@ -142,6 +142,11 @@ clock-report: views
 	    $(REPORT_RUN) scripts/clock_report.tcl | tee $(REPORTS)/clock_$$corner.log || exit 1; \
 	done
 
+# Draw the routed block for the README
+.PHONY: picture
+picture:
+	$${PYTHON_EXE:-$(PYTHON)} scripts/layout_picture.py $(dir $(ROUTED_DB))6_final.def doc/images/routed.png
+
 # Rebuild every stage from the sources, repair the routed block, and run
 # sign-off with the project's own checks (SIGNOFF_ARGS=--record renews
 # runs/signoff.csv)

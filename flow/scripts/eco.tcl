@@ -52,9 +52,12 @@ global_route -start_incremental
 eco_split_clock_nets $block 8
 eco_rehang_trunk_sinks $block 8 [ord::microns_to_dbu 150]
 
-# Repair slew, capacitance and fanout, then setup
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+# Repair slew, capacitance and fanout, then setup. Nets that a round creates
+# carry no extracted parasitics until the next round, and rerouting moves the
+# touched paths by up to 0.07 ns (runs r11 and r12), so the margins are wide
+# and no new net may run longer than 800 um.
+repair_design -slew_margin 20 -cap_margin 30 -max_wire_length 800
+repair_timing -setup -setup_margin 0.15 -skip_last_gasp
 
 # Repair hold off the recurrence, which runs from the read-data registers to
 # the row banks' A_ADDR pins: a delay cell there would sit in its second cycle
