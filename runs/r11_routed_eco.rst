@@ -57,12 +57,15 @@ A full sign-off run on the result (variant ``eco``) gave:
 Item                               r10 (before)     r11 (after)
 ================================== ================ ================
 setup, func, slow                  -0.322 ns (28)   -0.030 ns (3)
-hold, every mode and corner        -0.045 ns (16)   met
-clock slew at typical              186.6 ps         met
+hold, every mode and corner        -0.045 ns (16)   +0.027 ns (fast)
+clock slew at typical              186.6 ps         102.1 ps
 clock fanout                       16               met
 capacitance, slow                  39 pins, 512 fF  10 pins, 425 fF
 slew, slow                         75 pins, 3.26 ns 9 pins, 2.67 ns
 ================================== ================ ================
+
+DRC, LVS, routing, antenna, IR drop (0.10%) and the function checks pass on
+the result as they did on r08 (DRC 4,055 s).
 
 The remaining setup miss is the depth port's ``s_depth_tvalid`` into the
 ``s_depth_tready`` register. The remaining capacitance faults are on

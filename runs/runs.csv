@@ -12,4 +12,4 @@ r08,10b2150,grt,-0.118,-0.173,0.048,0,,1203940,31944,64.95
 r08,10b2150,route,-0.118,-0.173,0.048,0,0,1203967,31949,64.95
 r09,10b2150,signoff timing,-0.322,-4.110,-0.045,0,0,,31949,
 r10,10b2150,signoff full,-0.322,-4.110,-0.045,0,0,,31949,
-r11,761da7f,eco round 1 (on r08),-0.030,-0.063,0.000,0,0,1207020,32201,65.11
+r11,761da7f,eco round 1 (on r08),-0.030,-0.063,0.027,0,0,1207020,32201,65.11
