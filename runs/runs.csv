@@ -13,3 +13,5 @@ r08,10b2150,route,-0.118,-0.173,0.048,0,0,1203967,31949,64.95
 r09,10b2150,signoff timing,-0.322,-4.110,-0.045,0,0,,31949,
 r10,10b2150,signoff full,-0.322,-4.110,-0.045,0,0,,31949,
 r11,761da7f,eco round 1 (on r08),-0.030,-0.063,0.027,0,0,1207020,32201,65.11
+r12,442b37d,eco round 2 (on r08),-0.031,-0.070,0.050,0,0,1207330,32224,65.13
+r13,761da7f,make signoff (clean),-0.102,-0.293,0.022,0,0,1205613,32087,65.04
