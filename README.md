@@ -5,68 +5,102 @@ It converts each rectified depth row to disparity, stores it in four search
 lanes, finds for every color pixel the matching depth by fixed-point iteration
 along its row, and sends the ISP one depth value per color pixel in raster
 order. It is one flat hard macro on IHP SG13G2, clocked by `clk_core` at
-133 MHz, with eight RM_IHPSG13_1P_256x48_c2_bm_bist macros and about 23,000
-standard cells before scan and repair.
+133 MHz, with eight RM_IHPSG13_1P_256x48_c2_bm_bist macros and 32,281
+standard cells after routing. The design is one level: there is no hardened
+partition inside it.
 
-![Routed block, run r08](doc/images/routed.png)
+![Routed block, run r14](doc/images/routed.png)
 
-The picture shows the routed block of run r08 (drawn by
-`scripts/layout_picture.py`; the placed block of run r05 is in
-`doc/images/placed.png`): four lanes in a 2 x 2 array on the west, each
-with bank 0 above and bank 1 below its logic channel, the depth converter,
-configuration and row writer along the north edge, and the output stage in
-the east strip.
+The picture shows the routed block of run r14 (`make picture`): four lanes
+in a 2 x 2 array on the west, each with bank 0 above and bank 1 below its
+logic channel, the depth converter, configuration and row writer along the
+north edge, and the output stage in the east strip.
 
-**The block is not signed off.** It has been routed once (run r08, commit
-`10b2150`) with no router violation and no antenna violation, and streamed to
-GDS. Sign-off's timing group on it (run r09) fails, and the rest of the
-sign-off run is still to come. The figures below
-name their runs (`runs/runs.csv`). Routed timing comes from the flow's own
-estimate of the parasitics, not from extraction.
+**The block is not signed off.** `make signoff` has run from a clean
+checkout (run r13, commit `761da7f`) to a sign-off verdict of SIGNOFF FAIL,
+and the two-round ECO of the current scripts ran on that clean database
+(run r14, commits `4d4ab2e` and `3ce81a3`). Everything outside timing
+passes sign-off: bench, coverage, mutants, gate-level simulation,
+equivalence, RTL match, structure, crossings, placement, macros, grid,
+routing, antennas, power, IR drop, DRC and LVS. Setup misses by 0.129 ns and
+the write bus's first hop breaks the capacitance and slew limits; both stand
+in `signoff/pending` with their figures. Each figure below names the run
+that made it (`runs/runs.csv` and `runs/*.rst`).
+
+The full sign-off run on the r14 database (`scripts/signoff.sh` with
+`--record`) was started at `3ce81a3`. Until its figures are entered here,
+the non-timing figures below are those of r13, whose database differs from
+r14's only by the second ECO round.
 
 ## Targets and results
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| `clk_core` 7.52 ns at the slow corner, 5% OCV, 225 ps setup uncertainty | routed WNS -0.118 ns, TNS -0.173 ns (estimated parasitics); placed WNS -0.021 ns | r08, r06 |
-| hold at the fast corner, 50 ps uncertainty | routed hold WNS +0.048 ns at the fast corner, +0.119 ns at the slow one | r08 |
-| scan shift 25 MHz | routed setup WNS +2.785 ns at the slow corner, hold +0.048 ns at the fast one | r08 |
-| port budgets (3.0, 3.4, 4.9 ns), `sg13g2_buf_4` drivers, 20 fF loads | `signoff run --early`: sdc, constrained and exceptions pass | r06 |
-| full scan and clock gating | 5,151 flops, all `sg13g2_sdfrbp_1`, in 8 chains of 643 and 644 that flush clean; 11 clock gates in the RTL | r06 |
-| outline 1.5:1, starting utilization 53% | die 1,695.84 x 1,130.22 um (1.5005), 53.14% at the floorplan | r06 |
-| pin edges (depth north, color and ISP east) | floorplan check passes | r06 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check passes, routed on Metal1 to Metal5 | r08 |
-| static IR drop within 3% per rail | not run | open |
+| `clk_core` 7.52 ns at the slow corner, 5% OCV, 225 ps setup uncertainty | **missed**: setup -0.129 ns on 11 endpoints in func at the slow corner, row writer `column[0]` to `word_mem[275]`; best -0.030 ns on the r08 database (r11) | r14, r11 |
+| hold at the fast corner, 50 ps uncertainty | met in both modes at all three corners | r14 |
+| scan shift 25 MHz | met (setup and hold in the scan mode) | r14 |
+| port budgets (3.0, 3.4, 4.9 ns), `sg13g2_buf_4` drivers, 20 fF loads | sign-off's sdc, constrained, exceptions and port skew checks pass | r13 |
+| full scan and clock gating | 5,151 flops, all `sg13g2_sdfrbp_1`, in 8 chains of 643 and 644 that flush clean in the routed netlist; 11 clock gates | r13 |
+| outline 1.5:1, starting utilization 53% | die 1,695.84 x 1,130.22 um (1.5005), 53% at the floorplan, 65.1% routed without fill | r01, r14 |
+| pin edges (depth north, color and ISP east) | floorplan check passes | r13 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check and sign-off's routing check pass | r13 |
+| static IR drop within 3% per rail | 0.09% (VDD), fed at the TopMetal2 strap crossings of `doc/integration.rst` | r13 |
+| slew, capacitance and fanout within Liberty's limits | **missed**: 7 pins over 300 fF (worst `u_row_writer.wr_data[40]` 399 fF) and 5 over 2.507 ns slew (2.557 ns), all on the write bus's first hop | r14 |
 | throughput, at most 3,030 cycles per 1,000 pixels | 2,999.4 | bench `workload` |
-| recurrence second cycle, worst slack per lane | 1.424, 0.966, 0.940, 1.675 ns (routed, estimated parasitics), no hold buffer on it | r08 |
-| about 31,000 cells | 23,586 synthesized without ABC buffers, 31,949 routed | r06, r08 |
+| recurrence second cycle, worst routed slack per lane at the slow corner | 0.836, 1.018, 0.966, 1.265 ns (lanes 0 to 3, sign-off's SPEF); no hold buffer on it | r13 |
+| about 31,000 cells | 23,517 synthesized without ABC buffers, 32,281 routed | r13, r14 |
+| coverage 90% of lines and branches | 100% of lines, 99.0% of branches | r11 |
+| mutants | 30 of 30 and 18 of 20 (bars 26 and 14) | sign-off draw |
 
 With `LANES` at its maximum of 4 the synthesized count stays under the
-planned 31,000. Nothing was added to reach it (see
-`runs/r01_first_synthesis.rst`). In the flow's estimate the routed setup
-miss is in the depth port's `s_depth_tvalid` into the `s_depth_tready`
-register (13 levels inside a 3.0 ns budget) and lane 2's address path (34
-levels). With sign-off's extraction (r09) it is 0.322 ns, at the lanes' seed
-start registers.
+planned 31,000, and nothing was added to reach it
+(`runs/r01_first_synthesis.rst`). The RTL is frozen at `6fddaf3`
+(`runs/rtl_freeze.rst`).
+
+Clock arrival at the slow corner (r13, `make clock-report`, late mean and
+spread in ns):
+
+| Registers | Mean | Spread |
+|---|---|---|
+| lane 0, 1, 2, 3 read-data registers (96 each) | 2.352, 2.246, 2.428, 2.280 | 0.391, 0.333, 0.332, 0.194 |
+| lane 0, 1, 2, 3 row bank clock pins (2 each) | 2.266, 2.260, 2.209, 2.412 | 0.037, 0.076, 0.004, 0.000 |
+| port registers (84) | 2.229 | 0.718 |
+| every register (5,159) | 2.164 | 0.843 |
+
+Sign-off's port skew check, which measures the port registers against their
+mean arrival, passes in both modes.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the reference model, the full RTL at
-`LANES` = 4, the bench with twelve runs, the constraints by mode, and the
-flow through placement with its checks.
+`LANES` = 4 (frozen), the bench with twelve runs and its coverage and
+mutant checks in CI, the constraints by mode, the flow to GDS with its
+scan, clock tree, routing and fill, the ECO stage, `make signoff`, the
+hand-off views (`make handoff`: GDS, LEF, Liberty at the slow, typical and
+fast corners each from its own session, netlist, SPEF, SDC, with their
+consistency check), and the project's own checks: the scan shift through
+every chain of the routed netlist, the four-state reset check, the floorplan
+and scan check, the per-lane recurrence slack and the clock arrival report
+on the routed block. Each own check was seen to fail on a bad input (a
+rotated macro, a wrong layer, a missing database or SPEF, a lane without a
+path, a Liberty without a pin, among others).
 
-Closed since: a first clock tree and route (r07, r08), the scan shift
-simulation through every chain (`make scan-flush`) and the four-state reset
-check (`make reset-xcheck`), both in CI.
+Open, each in `signoff/pending`:
 
-Open: sign-off's timing group on the routed database (run r09) misses setup
-by 0.322 ns and fast-corner hold by 0.045 ns with extracted parasitics, and
-fails slew, capacitance and fanout on the write bus and one gated clock root.
-These stand in `signoff/pending` with their figures. The rest of the full
-sign-off run (gate simulation, equivalence, structure, crossings, layout, power,
-IR drop, DRC and LVS) has not been run yet, nor have the hand-off views and RTL
-freeze.
+* Setup in func at the slow corner, -0.129 ns (r14). Three ECO attempts on
+  extracted parasitics (r11, r12 on the r08 database; r13, r14 on the clean
+  one) left it between -0.030 and -0.129 ns. The cause found in r14: the ECO
+  repairs in the flow SDC, where the reset bypass through `test_mode` is
+  timed, and that path took the second round's effort.
+* The write bus's first hop over the capacitance and slew limits (r14). Each
+  round's new nets carry no extracted parasitics until the next round, so
+  the repair leaves each register's own wire across the die.
+* `record`: `runs/signoff.csv` is written by the full run of r14 with
+  `--record`.
+
+The next steps are in `runs/r14_two_round_eco.rst`. The r13 run's
+`scripts/signoff.sh` took 10,771 s from the clean checkout on eight cores.
 
 Known weaknesses of the bench: two mutants of the sign-off draw survive
 (`signoff run signoff/nampula_dru.toml --only lock,design,bench,coverage,mutants`,
@@ -87,16 +121,22 @@ on the output stage's row records.
 
 You need the installed `signoff` command (the project's sign-off), OpenROAD
 flow scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with
-`read_slang`, OpenROAD, Verilator and Python 3.
+`read_slang`, OpenROAD, KLayout's Python module, Verilator, Icarus Verilog
+and Python 3.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the CI run: the model checks, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, the recurrence report, the four-state reset check and the scan flush |
+| `make signoff` | every stage from the sources to GDS, both ECO rounds, the full sign-off run, and the project's own checks and hand-off views on the result; it takes about four hours on eight cores |
 | `tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `python3 -m unittest discover -s model` | the reference model's own checks |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, each from the stage before |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, each from the stage before (variant `base`) |
+| `make eco`, `make eco2` | the two ECO rounds on the routed block, each repairing on sign-off's extraction of the one before (variants `eco` and `eco2`) |
+| `make handoff` | the hand-off views in `build/handoff/`, with their consistency check |
 | `make scan-flush`, `make reset-xcheck` | the scan shift through every chain of a database's netlist, and the four-state reset check of the RTL |
-| `make check-floorplan`, `make recurrence` | the floorplan and scan check, and the per-lane slack of the recurrence |
+| `make check-floorplan`, `make recurrence` | the floorplan and scan check, and the per-lane slack of the recurrence on the placed block |
+| `make recurrence-routed`, `make clock-report` | the per-lane recurrence slack and the clock arrival at the recurrence and port registers, on the routed block with sign-off's SPEF |
+| `make picture` | the layout picture above |
 
 Build results go to `build/`, which is not part of the repository.
 
@@ -108,8 +148,8 @@ Build results go to `build/`, which is not part of the repository.
 | `tb/`, `tests/` | the self-checking bench, its case generator and the generated cases |
 | `model/` | the bit-exact Python reference model |
 | `constraints/` | SDC by mode (`func`, `scan`) and the flow's SDC |
-| `flow/` | ORFS settings and the floorplan, pin, grid, scan and repair hooks |
-| `scripts/` | CI driver and the project's own checks |
+| `flow/` | ORFS settings, the floorplan, pin, grid, scan and repair hooks, the ECO and the hand-off scripts |
+| `scripts/` | CI and sign-off drivers and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review |
-| `runs/` | run table and run records |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run table, sign-off figures and run records |
