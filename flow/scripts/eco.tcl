@@ -32,6 +32,11 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(NAMPULA_SDC)
+
+# Hold test_mode at 0, as the func mode does. The reset bypass that it
+# selects is timed in the scan mode at 25 MHz, and left free here it took the
+# repair's effort (run r14).
+set_case_analysis 0 [get_ports test_mode]
 source $platform/setRC.tcl
 read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
