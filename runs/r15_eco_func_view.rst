@@ -39,6 +39,12 @@ but left the seven ``u_row_writer.wr_data`` and ``wr_addr`` registers'
 own nets as they were (398.9 fF before and after). Why it skips them was
 not found in this run.
 
+On this database the project's own checks ran as well: the scan flush of
+all eight chains of its netlist passes, ``make handoff`` builds the views
+and their check passes, and the recurrence's second cycle keeps 0.981,
+0.884, 0.758 and 1.249 ns in lanes 0 to 3 at the slow corner (routed
+utilization 65.12% without fill).
+
 What was not run: the full sign-off run (DRC, LVS, gate-level simulation and
 the rest) on this database, and ``make signoff`` from a clean checkout with
 the change, whose two ECO rounds would start from ``base`` with
