@@ -18,25 +18,32 @@ north edge, and the output stage in the east strip.
 
 **The block is not signed off.** `make signoff` has run from a clean
 checkout (run r13, commit `761da7f`) to a sign-off verdict of SIGNOFF FAIL,
-and the two-round ECO of the current scripts ran on that clean database
-(run r14, commits `4d4ab2e` and `3ce81a3`). Everything outside timing
+and the two-round ECO of the next scripts ran on that clean database (run
+r14, commits `4d4ab2e` and `3ce81a3`). On r14 everything outside timing
 passes sign-off: bench, coverage, mutants, gate-level simulation,
 equivalence, RTL match, structure, crossings, placement, macros, grid,
 routing, antennas, power, IR drop, DRC and LVS. Setup misses by 0.129 ns and
 the write bus's first hop breaks the capacitance and slew limits; both stand
-in `signoff/pending` with their figures. Each figure below names the run
-that made it (`runs/runs.csv` and `runs/*.rst`).
+in `signoff/pending` with their figures.
 
-The full sign-off run on the r14 database (`scripts/signoff.sh` with
-`--record`) was started at `3ce81a3`. Until its figures are entered here,
-the non-timing figures below are those of r13, whose database differs from
-r14's only by the second ECO round.
+A third ECO round on r14's database, with `test_mode` held at 0 as in the
+func mode (run r15, `64350dc`), closes setup at every corner (+0.085 ns at
+the slow one) and leaves the write bus as it was. Only sign-off's timing
+checks and the project's own checks have run on it, so r14 stays the run of
+record, and `make signoff` with this change has not been run from a clean
+checkout yet. Each figure below names the run that made it
+(`runs/runs.csv` and `runs/*.rst`).
+
+The full sign-off run on r14 (`scripts/signoff.sh` with `--record`) had
+passed everything up to DRC when this README was written, with the timing
+misses listed above. The non-timing figures below that name r13 come from
+the single-round database of the clean rebuild.
 
 ## Targets and results
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| `clk_core` 7.52 ns at the slow corner, 5% OCV, 225 ps setup uncertainty | **missed**: setup -0.129 ns on 11 endpoints in func at the slow corner, row writer `column[0]` to `word_mem[275]`; best -0.030 ns on the r08 database (r11) | r14, r11 |
+| `clk_core` 7.52 ns at the slow corner, 5% OCV, 225 ps setup uncertainty | **missed** in the run of record: -0.129 ns on 11 endpoints in func at the slow corner, row writer `column[0]` to `word_mem[275]`; met after a third ECO round, +0.085 ns (timing checks only) | r14, r15 |
 | hold at the fast corner, 50 ps uncertainty | met in both modes at all three corners | r14 |
 | scan shift 25 MHz | met (setup and hold in the scan mode) | r14 |
 | port budgets (3.0, 3.4, 4.9 ns), `sg13g2_buf_4` drivers, 20 fF loads | sign-off's sdc, constrained, exceptions and port skew checks pass | r13 |
@@ -47,7 +54,7 @@ r14's only by the second ECO round.
 | static IR drop within 3% per rail | 0.09% (VDD), fed at the TopMetal2 strap crossings of `doc/integration.rst` | r13 |
 | slew, capacitance and fanout within Liberty's limits | **missed**: 7 pins over 300 fF (worst `u_row_writer.wr_data[40]` 399 fF) and 5 over 2.507 ns slew (2.557 ns), all on the write bus's first hop | r14 |
 | throughput, at most 3,030 cycles per 1,000 pixels | 2,999.4 | bench `workload` |
-| recurrence second cycle, worst routed slack per lane at the slow corner | 0.836, 1.018, 0.966, 1.265 ns (lanes 0 to 3, sign-off's SPEF); no hold buffer on it | r13 |
+| recurrence second cycle, worst routed slack per lane at the slow corner | 0.981, 0.884, 0.758, 1.249 ns (lanes 0 to 3, sign-off's SPEF); 0.836, 1.018, 0.966, 1.265 ns in r13 | r15, r13 |
 | about 31,000 cells | 23,517 synthesized without ABC buffers, 32,281 routed | r13, r14 |
 | coverage 90% of lines and branches | 100% of lines, 99.0% of branches | r11 |
 | mutants | 30 of 30 and 18 of 20 (bars 26 and 14) | sign-off draw |
@@ -86,21 +93,25 @@ on the routed block. Each own check was seen to fail on a bad input (a
 rotated macro, a wrong layer, a missing database or SPEF, a lane without a
 path, a Liberty without a pin, among others).
 
-Open, each in `signoff/pending`:
+Open, each in `signoff/pending` for run r14:
 
-* Setup in func at the slow corner, -0.129 ns (r14). Three ECO attempts on
-  extracted parasitics (r11, r12 on the r08 database; r13, r14 on the clean
-  one) left it between -0.030 and -0.129 ns. The cause found in r14: the ECO
-  repairs in the flow SDC, where the reset bypass through `test_mode` is
-  timed, and that path took the second round's effort.
-* The write bus's first hop over the capacitance and slew limits (r14). Each
-  round's new nets carry no extracted parasitics until the next round, so
-  the repair leaves each register's own wire across the die.
-* `record`: `runs/signoff.csv` is written by the full run of r14 with
-  `--record`.
+* Setup in func at the slow corner, -0.129 ns. Three ECO attempts on
+  extracted parasitics (r11 and r12 on the r08 database, r13 and r14 on the
+  clean one) left it between -0.030 and -0.129 ns. The cause found in r14 is
+  that the ECO repaired in the flow SDC, where the reset bypass through
+  `test_mode` is timed, and that path took the second round's effort. With
+  `test_mode` held at 0 a third round met it (r15). A full sign-off run and
+  `make signoff` from a clean checkout with that change are still to come.
+* The write bus's first hop over the capacitance and slew limits (7 pins up
+  to 399 fF, 5 lane inputs at 2.557 ns). Every ECO round's `repair_design`
+  left the `u_row_writer.wr_data` and `wr_addr` registers' own nets
+  unchanged, for a reason not found yet. Buffering that hop in the flow
+  before routing is the next attempt.
 
-The next steps are in `runs/r14_two_round_eco.rst`. The r13 run's
-`scripts/signoff.sh` took 10,771 s from the clean checkout on eight cores.
+The hand-off views of the best database (r15) are built by
+`make handoff HANDOFF_VARIANT=...` and pass their check. The next steps are
+in `runs/r14_two_round_eco.rst` and `runs/r15_eco_func_view.rst`.
+`make signoff` took 10,771 s from the clean checkout on eight cores (r13).
 
 Known weaknesses of the bench: two mutants of the sign-off draw survive
 (`signoff run signoff/nampula_dru.toml --only lock,design,bench,coverage,mutants`,
