@@ -53,6 +53,16 @@ slew, slow                         5 pins, 2.56 ns   5 pins, 2.557 ns
 clock slew, typical                105.2 ps          met
 ================================== ================= =================
 
+The full run with ``--record`` then ended in SIGNOFF OPEN: 26 checks pass,
+among them DRC (3,923 s), LVS, gate-level simulation, equivalence, IR drop
+(0.092%, 1.11 mV) and power (64.59 mW on ``workload`` at the typical
+corner), and slack and electrical fail only on the rows of
+``signoff/pending``. Hold is +0.047 ns at the fast corner and clock slew
+115 ps at the typical one. The run wrote ``runs/signoff.csv``. The own
+checks passed on the same database: scan flush, four-state reset,
+floorplan and scan, routed recurrence slack, clock report and hand-off
+views.
+
 The second round halved the capacitance faults but did not close them, and
 setup ended worse than one round with narrow margins. These are the three
 repair attempts of the write bus and of setup on extracted parasitics (r11

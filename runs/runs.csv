@@ -15,5 +15,5 @@ r10,10b2150,signoff full,-0.322,-4.110,-0.045,0,0,,31949,
 r11,761da7f,eco round 1 (on r08),-0.030,-0.063,0.027,0,0,1207020,32201,65.11
 r12,442b37d,eco round 2 (on r08),-0.031,-0.070,0.050,0,0,1207330,32224,65.13
 r13,761da7f,make signoff (clean),-0.102,-0.293,0.022,0,0,1205613,32087,65.04
-r14,3ce81a3,eco round 2 (clean),-0.129,-1.044,0.047,0,0,1207180,32281,65.12
+r14,3ce81a3,eco round 2 (clean),-0.129,-1.044,0.047,0,0,1207180,32273,65.12
 r15,64350dc,eco round 3 on r14 (timing checks only),0.085,0.000,0.048,0,,,,

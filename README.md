@@ -34,29 +34,30 @@ record, and `make signoff` with this change has not been run from a clean
 checkout yet. Each figure below names the run that made it
 (`runs/runs.csv` and `runs/*.rst`).
 
-The full sign-off run on r14 (`scripts/signoff.sh` with `--record`) had
-passed everything up to DRC when this README was written, with the timing
-misses listed above. The non-timing figures below that name r13 come from
-the single-round database of the clean rebuild.
+The full sign-off run on r14 (`scripts/signoff.sh` with `--record`, 3,923 s
+of it in DRC) ended in SIGNOFF OPEN: 26 checks pass, and slack and
+electrical fail only on the items in `signoff/pending`. It wrote
+`runs/signoff.csv`, which the `record` check compares from now on. The
+project's own checks passed on the same database.
 
 ## Targets and results
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | `clk_core` 7.52 ns at the slow corner, 5% OCV, 225 ps setup uncertainty | **missed** in the run of record: -0.129 ns on 11 endpoints in func at the slow corner, row writer `column[0]` to `word_mem[275]`; met after a third ECO round, +0.085 ns (timing checks only) | r14, r15 |
-| hold at the fast corner, 50 ps uncertainty | met in both modes at all three corners | r14 |
+| hold at the fast corner, 50 ps uncertainty | met in both modes at all three corners, +0.047 ns at the fast one | r14 |
 | scan shift 25 MHz | met (setup and hold in the scan mode) | r14 |
-| port budgets (3.0, 3.4, 4.9 ns), `sg13g2_buf_4` drivers, 20 fF loads | sign-off's sdc, constrained, exceptions and port skew checks pass | r13 |
-| full scan and clock gating | 5,151 flops, all `sg13g2_sdfrbp_1`, in 8 chains of 643 and 644 that flush clean in the routed netlist; 11 clock gates | r13 |
+| port budgets (3.0, 3.4, 4.9 ns), `sg13g2_buf_4` drivers, 20 fF loads | sign-off's sdc, constrained, exceptions and port skew checks pass | r14 |
+| full scan and clock gating | 5,151 flops, all `sg13g2_sdfrbp_1`, in 8 chains of 643 and 644 that flush clean in the routed netlist; 11 clock gates | r14 |
 | outline 1.5:1, starting utilization 53% | die 1,695.84 x 1,130.22 um (1.5005), 53% at the floorplan, 65.1% routed without fill | r01, r14 |
-| pin edges (depth north, color and ISP east) | floorplan check passes | r13 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check and sign-off's routing check pass | r13 |
-| static IR drop within 3% per rail | 0.09% (VDD), fed at the TopMetal2 strap crossings of `doc/integration.rst` | r13 |
+| pin edges (depth north, color and ISP east) | floorplan check passes | r14 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check and sign-off's routing, DRC and LVS checks pass | r14 |
+| static IR drop within 3% per rail | 0.092% (1.11 mV), fed at the TopMetal2 strap crossings of `doc/integration.rst`; 64.59 mW on the `workload` run at the typical corner | r14 |
 | slew, capacitance and fanout within Liberty's limits | **missed**: 7 pins over 300 fF (worst `u_row_writer.wr_data[40]` 399 fF) and 5 over 2.507 ns slew (2.557 ns), all on the write bus's first hop | r14 |
 | throughput, at most 3,030 cycles per 1,000 pixels | 2,999.4 | bench `workload` |
 | recurrence second cycle, worst routed slack per lane at the slow corner | 0.981, 0.884, 0.758, 1.249 ns (lanes 0 to 3, sign-off's SPEF); 0.836, 1.018, 0.966, 1.265 ns in r13 | r15, r13 |
-| about 31,000 cells | 23,517 synthesized without ABC buffers, 32,281 routed | r13, r14 |
-| coverage 90% of lines and branches | 100% of lines, 99.0% of branches | r11 |
+| about 31,000 cells | 23,517 synthesized without ABC buffers, 32,273 placed and routed (sign-off's count) | r13, r14 |
+| coverage 90% of lines and branches | 100% of lines, 99.0% of branches | r14 |
 | mutants | 30 of 30 and 18 of 20 (bars 26 and 14) | sign-off draw |
 
 With `LANES` at its maximum of 4 the synthesized count stays under the
