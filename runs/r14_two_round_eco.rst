@@ -55,7 +55,7 @@ clock slew, typical                105.2 ps          met
 
 The full run with ``--record`` then ended in SIGNOFF OPEN: 26 checks pass,
 among them DRC (3,923 s), LVS, gate-level simulation, equivalence, IR drop
-(0.092%, 1.11 mV) and power (64.59 mW on ``workload`` at the typical
+(0.092% on VSS, 0.075% on VDD) and power (64.59 mW on ``workload`` at the typical
 corner), and slack and electrical fail only on the rows of
 ``signoff/pending``. Hold is +0.047 ns at the fast corner and clock slew
 115 ps at the typical one. The run wrote ``runs/signoff.csv``. The own

@@ -11,7 +11,7 @@ Item                             Value
 RTL                              ``rtl/`` at ``6fddaf3``, ``LANES`` = 4
 Synthesized cells                25,234, of which 23,517 without ABC
                                  buffers (r13, clean rebuild)
-Routed cells, after the ECOs     32,281 without fill (r14)
+Routed cells, after the ECOs     32,273 without fill (r14, sign-off's count)
 Die                              1,695.84 x 1,130.22 um = 1,916,672 um2,
                                  aspect 1.5005
 Core                             1,673.76 x 1,107.54 um = 1,853,756 um2

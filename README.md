@@ -5,7 +5,7 @@ It converts each rectified depth row to disparity, stores it in four search
 lanes, finds for every color pixel the matching depth by fixed-point iteration
 along its row, and sends the ISP one depth value per color pixel in raster
 order. It is one flat hard macro on IHP SG13G2, clocked by `clk_core` at
-133 MHz, with eight RM_IHPSG13_1P_256x48_c2_bm_bist macros and 32,281
+133 MHz, with eight RM_IHPSG13_1P_256x48_c2_bm_bist macros and 32,273
 standard cells after routing. The design is one level: there is no hardened
 partition inside it.
 
@@ -52,7 +52,7 @@ project's own checks passed on the same database.
 | outline 1.5:1, starting utilization 53% | die 1,695.84 x 1,130.22 um (1.5005), 53% at the floorplan, 65.1% routed without fill | r01, r14 |
 | pin edges (depth north, color and ISP east) | floorplan check passes | r14 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check and sign-off's routing, DRC and LVS checks pass | r14 |
-| static IR drop within 3% per rail | 0.092% (1.11 mV), fed at the TopMetal2 strap crossings of `doc/integration.rst`; 64.59 mW on the `workload` run at the typical corner | r14 |
+| static IR drop within 3% per rail | 0.092% on VSS (1.11 mV) and 0.075% on VDD, fed at the TopMetal2 strap crossings of `doc/integration.rst`; 64.59 mW on the `workload` run at the typical corner | r14 |
 | slew, capacitance and fanout within Liberty's limits | **missed**: 7 pins over 300 fF (worst `u_row_writer.wr_data[40]` 399 fF) and 5 over 2.507 ns slew (2.557 ns), all on the write bus's first hop | r14 |
 | throughput, at most 3,030 cycles per 1,000 pixels | 2,999.4 | bench `workload` |
 | recurrence second cycle, worst routed slack per lane at the slow corner | 0.981, 0.884, 0.758, 1.249 ns (lanes 0 to 3, sign-off's SPEF); 0.836, 1.018, 0.966, 1.265 ns in r13 | r15, r13 |
@@ -111,7 +111,9 @@ Open, each in `signoff/pending` for run r14:
 
 The hand-off views of the best database (r15) are built by
 `make handoff HANDOFF_VARIANT=...` and pass their check. The next steps are
-in `runs/r14_two_round_eco.rst` and `runs/r15_eco_func_view.rst`.
+in `runs/r14_two_round_eco.rst` and `runs/r15_eco_func_view.rst`, and
+short report excerpts of r14 (worst path per mode and corner, IR drop,
+clocks, congestion) in `runs/r14_excerpts.txt`.
 `make signoff` took 10,771 s from the clean checkout on eight cores (r13).
 
 Known weaknesses of the bench: two mutants of the sign-off draw survive
