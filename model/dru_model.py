@@ -5,6 +5,9 @@ from collections import deque, namedtuple
 LANES = 4
 ITERATIONS = 4
 MAX_OUTSTANDING = 2047
+ROW_RECORDS = 4
+LANE_RESULTS = 4
+OUTPUT_WORDS = 21 + 2
 DISPARITY_BITS = 12
 DEPTH_BITS = 16
 
@@ -168,6 +171,7 @@ class DruModel:
         self.words = []
         self.rows = []
         self.pairing = -1
+        self.isp_ready = True
         self.reset()
 
     def reset(self):
@@ -181,6 +185,8 @@ class DruModel:
         self.slots = []
         self.stored = deque()
         self.open_row = None
+        self.records = []
+        self.held_searches = 0
 
     def run(self, events):
         first_word = len(self.words)
@@ -204,6 +210,8 @@ class DruModel:
         elif kind == "frame_line" and len(event) == 1:
             self.take_color_frame()
             self.take_color_line()
+        elif kind == "isp" and len(event) == 2 and event[1] in (0, 1):
+            self.set_isp(event[1])
         else:
             raise ValueError(f"unknown event {event!r}")
         self.serve()
@@ -283,6 +291,7 @@ class DruModel:
         if self.state == WAIT_COLOR:
             if not self.outstanding():
                 self.state = WAIT_DEPTH
+                self.slots = []
         elif self.state == WAIT_FIRST:
             self.open_color_frame(0)
             self.state = RUN
@@ -301,12 +310,13 @@ class DruModel:
     def repair(self):
         for slot in self.slots:
             slot.zero = True
-        self.serve()
-
         self.stored.clear()
         self.open_row = None
-        self.slots = []
         self.state = WAIT_COLOR
+
+        # Requests left without a row record wait for the ISP as rows of zeros
+        self.serve()
+        self.slots = [slot for slot in self.slots if slot.outstanding]
 
     def open_color_frame(self, frame):
         self.color_frame = frame
@@ -348,14 +358,38 @@ class DruModel:
             if head is None:
                 return
             if head.zero:
-                self.send_zeros(head)
+                searched = False
             elif row is not None and row.frame == head.frame:
-                self.stored.popleft()
-                self.send_row(head, row)
+                searched = True
             elif row is not None or self.depth_frame > head.frame:
-                self.send_zeros(head)
+                searched = False
             else:
                 return
+
+            if not self.has_room(searched, row):
+                return
+            if searched:
+                self.stored.popleft()
+                self.send_row(head, row)
+            else:
+                self.send_zeros(head)
+
+    def has_room(self, searched, row):
+        if self.isp_ready:
+            return True
+        if len(self.records) == ROW_RECORDS:
+            return False
+        if not searched:
+            return True
+
+        # Behind a held ISP the output FIFO, the skid buffer and the lane result
+        # FIFOs hold at most 39 results of the first searched row. A wider row
+        # keeps its bank searching, so the lanes take one more row into their
+        # next-row registers and no further one.
+        if self.held_searches == 0 and row.setting.width <= OUTPUT_WORDS + LANE_RESULTS * LANES:
+            raise ValueError(f"a row of {row.setting.width} columns behind a held ISP "
+                             "ends at a time the model does not know")
+        return self.held_searches < 2
 
     # Output stage
 
@@ -371,12 +405,30 @@ class DruModel:
 
     def emit(self, slot, depths, depth_frame, depth_row):
         last = len(depths) - 1
-        for x, depth in enumerate(depths):
-            tuser = int(slot.first and x == 0)
-            self.words.append((depth, tuser, int(x == last)))
-
-        self.rows.append(OutputRow(self.pairing, slot.frame, slot.sent, depth_frame,
-                                   depth_row, len(depths), depth_frame is None, depths))
+        words = [(depth, int(slot.first and x == 0), int(x == last))
+                 for x, depth in enumerate(depths)]
+        row = OutputRow(self.pairing, slot.frame, slot.sent, depth_frame,
+                        depth_row, len(depths), depth_frame is None, depths)
         slot.first = False
         slot.sent += 1
         slot.outstanding -= 1
+
+        if self.isp_ready:
+            self.deliver(words, row)
+        else:
+            self.records.append((words, row))
+            self.held_searches += int(depth_frame is not None)
+
+    def deliver(self, words, row):
+        self.words += words
+        self.rows.append(row)
+
+    # ISP
+
+    def set_isp(self, ready):
+        self.isp_ready = bool(ready)
+        if self.isp_ready:
+            for words, row in self.records:
+                self.deliver(words, row)
+            self.records = []
+            self.held_searches = 0

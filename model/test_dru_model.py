@@ -367,6 +367,45 @@ class Frames(unittest.TestCase):
         model.run([("frame",)] + flat_frame(2, 2, 4) + [("frame",)] + lines(2))
         self.assertEqual(row_values(model), [flat(2, 0, 4), flat(2, 1, 4)])
 
+    def test_repairing_behind_a_held_isp(self):
+        model = self.paired(64)
+        model.run(flat_frame(0, 1, 64) + [("frame",)] + lines(1))
+        self.assertEqual(len(model.output_rows()), 1)
+
+        # Two rows of frame 1 start behind the held ISP, the third finds no bank
+        model.run([("isp", 0)] + flat_frame(1, 3, 64) + [("frame",)] + lines(3))
+        self.assertEqual((len(model.records), model.outstanding()), (2, 1))
+        model.run([config(dru.WIDTH_M1, 23)] + flat_frame(2, 1, 24) + [("frame",)] + lines(2))
+        self.assertEqual(model.state, dru.RUN)
+        self.assertEqual(len(model.output_rows()), 1)
+
+        # Color frame 3 finds line 2 of frame 1 unanswered and re-pairs
+        model.run([("frame_line",)])
+        self.assertEqual(model.state, dru.WAIT_COLOR)
+        self.assertEqual((len(model.records), model.outstanding()), (4, 1))
+        model.run([("frame",)])
+        self.assertEqual(model.state, dru.WAIT_COLOR)
+
+        # The ISP takes the searched rows, then the rows of zeros
+        model.run([("isp", 1)])
+        rows = model.output_rows()[1:]
+        self.assertEqual([(row.color_frame, row.line, row.width, row.zero) for row in rows],
+                         [(1, 0, 64, False), (1, 1, 64, False), (1, 2, 64, True),
+                          (2, 0, 24, True), (2, 1, 24, True)])
+        self.assertEqual([row.depths for row in rows[:3]], [flat(1, 0, 64), flat(1, 1, 64), [0] * 64])
+        self.assertEqual([user for _, user, _ in model.words[64:]].count(1), 2)
+
+        model.run([("frame",)])
+        self.assertEqual(model.state, dru.WAIT_DEPTH)
+        model.run(flat_frame(4, 1, 24) + [("frame",)] + lines(1))
+        self.assertEqual(row_values(model)[-1], flat(4, 0, 24))
+
+    def test_narrow_row_behind_a_held_isp_raises(self):
+        model = self.paired(39)
+        model.run([("isp", 0)] + flat_frame(0, 1, 39) + [("frame",)])
+        with self.assertRaises(ValueError):
+            model.run(lines(1))
+
     def test_repair_answers_every_request_in_order(self):
         model = self.paired(4)
         model.run(flat_frame(0, 1, 4)[:2] + [("frame",)] + lines(2) + [("frame",)] + lines(3))
@@ -476,6 +515,8 @@ class Frames(unittest.TestCase):
             model.run([("pulse",)])
         with self.assertRaises(ValueError):
             model.run([("depth", 1 << 16, 0, 0)])
+        with self.assertRaises(ValueError):
+            model.run([("isp", 2)])
 
     def test_speed_640_by_16(self):
         generator = random.Random(3)

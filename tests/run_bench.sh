@@ -4,7 +4,8 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 root=$(pwd)
-work=$root/build/tb
+# Build and log folder, moved with BENCH_DIR
+work=${BENCH_DIR:-$root/build/tb}
 threads=4
 
 coverage=0
