@@ -1,8 +1,9 @@
 # Nampula-DRU hand-off views
 
-HANDOFF_VARIANT    ?= eco2
+# The variant and extraction that sign-off judges, from the Makefile
+HANDOFF_VARIANT    ?= $(VARIANT)
 HANDOFF_RESULTS     = $(WORK)/results/ihp-sg13g2/nampula_dru/$(HANDOFF_VARIANT)
-HANDOFF_PARASITICS ?= $(CURDIR)/build/signoff/nampula_dru/parasitics
+HANDOFF_PARASITICS ?= $(SPEF_DIR)
 HANDOFF            := $(CURDIR)/build/handoff
 HANDOFF_WORK       := $(CURDIR)/build/handoff-work
 HANDOFF_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
