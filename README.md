@@ -127,9 +127,19 @@ takes a new row up to four cycles late. The results are unchanged and the
 specification bounds no latency, so only a cycle count could see it. The
 draw with `--seed 2` leaves mutants 9 and 23, lost resets of lane registers
 (`min_value`, `eval_pos`) that are always written before they are read.
-These are readings of the RTL and not proofs. The bench does not run a
-re-pair caused by a late ISP, since which rows still carry data then depends
-on the output stage's row records.
+These are readings of the RTL and not proofs.
+
+The bench runs a re-pair caused by a late ISP as the last segment of its
+`repairing` run. The ISP is held while color frame 1 asks for three rows 64
+columns wide. Rows 0 and 1 reach the lanes and the row records, and row 2
+finds both banks still searching. 1,200 cycles later, color frame 3 finds
+that line still outstanding and re-pairs, although depth frame 2 has
+started. Once the ISP resumes, rows 0 and 1 come out with their data, and
+the three outstanding lines get rows of zeros 64, 24 and 24 pixels wide, as
+the pairing rules of the interface description require. The RTL passes it,
+and a copy of row control without the re-pair on older requests fails it.
+The same scenario is generated alone as `late_isp_repair`, which is not in
+the bench's list, since sign-off allows twelve runs.
 
 ## Using the repository
 
