@@ -45,11 +45,14 @@ $(HANDOFF)/nampula_dru.lef $(HANDOFF)/nampula_dru.v &: $(HANDOFF_RESULTS)/6_fina
 	mv $(HANDOFF_WORK)/abstract/nampula_dru.lef $(HANDOFF_WORK)/abstract/nampula_dru.v $(HANDOFF)/
 
 # Time the views without the input driving cell, which write_timing_model
-# would add to every arc, the clock's included
-$(HANDOFF_WORK)/nampula_dru.model.sdc: constraints/nampula_dru.flow.sdc
+# would add to every arc, the clock's included, and without the output load.
+# The writer sets the load aside, yet its clock-to-output arcs kept the load's
+# delay and each table added its own load on top (0.05 to 0.10 ns too slow at
+# the slow corner with the 20 fF of the flow SDC, run r14).
+%/nampula_dru.model.sdc: constraints/nampula_dru.flow.sdc
 	mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.tmp
-	! grep -n set_driving_cell $@.tmp
+	sed -e '/^[[:space:]]*set_driving_cell/d' -e '/^[[:space:]]*set_load/d' $< > $@.tmp
+	! grep -nE '^[[:space:]]*(set_driving_cell|set_load)' $@.tmp
 	mv $@.tmp $@
 
 # Write each corner's Liberty in a session of its own. With several corners
