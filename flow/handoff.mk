@@ -1,8 +1,8 @@
 # Nampula-DRU hand-off views
 
-# The variant and extraction that sign-off judges, from the Makefile
-HANDOFF_VARIANT    ?= $(VARIANT)
-HANDOFF_RESULTS     = $(WORK)/results/ihp-sg13g2/nampula_dru/$(HANDOFF_VARIANT)
+# The database and extraction that sign-off judges, from the Makefile's
+# VARIANT (or ROUTED_DB) and SPEF_DIR
+HANDOFF_RESULTS    ?= $(patsubst %/,%,$(dir $(ROUTED_DB)))
 HANDOFF_PARASITICS ?= $(SPEF_DIR)
 HANDOFF            := $(CURDIR)/build/handoff
 HANDOFF_WORK       := $(CURDIR)/build/handoff-work
