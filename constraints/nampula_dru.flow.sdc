@@ -21,6 +21,12 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Transitions
+# Hold every net to 1.0 ns, well under the kit's 2.5 ns, so that placement
+# and repair buffer long nets before routing. The sign-off modes keep the
+# kit's limit.
+set_max_transition 1.0 [current_design]
+
 # Row bank outputs
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 under a pF
 # unit, which no load meets. Hold the pins to 0.064 pF (64 fF) here instead.

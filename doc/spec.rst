@@ -350,17 +350,18 @@ that is a core of 1,673.76 x 1,107.54 um and a die of 1,695.84 x 1,130.22 um
 =================================== ============================================
 Region                              Size and contents
 =================================== ============================================
-lane array, west                    2 x 596.48 + 60 + 2 x 20 = 1,292.96 um wide;
+lane array, west                    2 x 596.48 + 120 + 2 x 20 = 1,352.96 um wide;
                                     lanes 0 and 1 above lanes 2 and 3
 lane                                bank 0 (R0) above, bank 1 (MX) below, pins
                                     facing the lane channel between them
 lane channel                        (1,107.54 - 180 - 40 - 20 - 4 x 118.78) / 2
                                     = 196.21 um high, holding the lane logic with
                                     the read-data registers under the DOUT pins
-channel between lane columns        60 um: write bus down, lane results east
+channel between lane columns        120 um: write bus down with one repeater
+                                    for each bit and lane row, lane results east
 north strip                         180 um: configuration, depth converter, row
                                     writer, under the ``s_depth_`` pins
-east strip                          1,673.76 - 1,292.96 = 380.80 um: output
+east strip                          1,673.76 - 1,352.96 = 320.80 um: output
                                     stage, under the ``m_isp_`` and ``color_``
                                     pins
 macro halo                          20 um, no standard cell inside it
@@ -387,6 +388,18 @@ before wires in the lane's own synthesis, and the macro's address setup is
 negative. The macros' hold times (up to 1.4 ns) need delay on short paths
 into their pins. That delay goes on side branches, such as the seed start
 registers, and never on the recurrence's shared segment.
+
+Transitions
+-----------
+
+Sign-off holds every pin to the kit's Liberty limit, 2.507 ns at the slow
+corner. A transition that long is a third of the 7.52 ns period, lies at the
+edge of the cells' delay tables, and leaves a slow edge open to coupling
+noise for most of the cycle. The flow constraints therefore hold every net
+to 1.0 ns, about 13% of the period and 40% of the kit's bar, so that placement
+and the repair after the clock tree buffer long nets before routing. On the
+routed block of run r14, 879 pins were over 1.0 ns at the slow corner and 15
+over 2.0 ns.
 
 Power
 -----

@@ -33,6 +33,10 @@ export DONT_USE_CELLS += sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
 # Repair at both corners, with the macros' views in each
 export CORNERS = slow fast
 
+# Wire parasitics fitted to sign-off's extraction, by corner, in place of the
+# kit's one set (runs/r16)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
 #-------------------------------------------------------------------------------
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -78,6 +82,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Chains follow the first, pin-free global placement, so that pin placement
 # and the main placement already see them
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Give the write bus one repeater for each bit and lane row in the column
+# channel before the resizer buffers the rest
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/write_bus_tree.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/post_place.tcl
 
 #-------------------------------------------------------------------------------
@@ -94,6 +102,11 @@ export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
+
+# With the fitted parasitics, the placement estimate of the routed block of
+# run r14 read -0.015 ns where sign-off's extraction read -0.129, so setup is
+# repaired 0.1 ns beyond zero at every stage
+export SETUP_SLACK_MARGIN     = 0.1
 
 #-------------------------------------------------------------------------------
 # Routing

@@ -37,7 +37,7 @@ read_sdc $::env(NAMPULA_SDC)
 # selects is timed in the scan mode at 25 MHz, and left free here it took the
 # repair's effort (run r14).
 set_case_analysis 0 [get_ports test_mode]
-source $platform/setRC.tcl
+source $scripts/layer_rc.tcl
 read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
 set_dont_use $::env(DONT_USE_CELLS)

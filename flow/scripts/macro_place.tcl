@@ -33,7 +33,10 @@ set macro_h [expr {[$master getHeight] / double($dbu)}]
 
 # Sizes of the lane array
 lassign $::env(MACRO_PLACE_HALO) halo
-set column_gap 60.0
+# The column channel carries the write bus to both lane rows. At 60 um it
+# held about 110 upright nets and sent 32 write bus bits round the east end
+# of the array (run r14), so it is twice that.
+set column_gap 120.0
 set north_strip 180.0
 set lane_gap [expr {2 * $halo}]
 set bottom_gap $halo
