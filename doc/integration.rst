@@ -1,56 +1,194 @@
 Nampula-DRU integration notes
 =============================
 
-Nampula-DRU is delivered as one hard macro with GDS, LEF, Liberty at the slow,
-typical and fast corners, the final netlist, SPEF and SDC. This page gives
-what you need to place it in the chip. The ports and their behaviour are in
-the interface description (``interface.rst``).
+Nampula-DRU is delivered as one hard macro on IHP SG13G2, with GDS, an
+abstract LEF, Liberty at the slow, typical and fast corners, the final
+netlist, SPEF and the constraints of its two modes. This page gives what you
+need to place it in the chip, feed it, time it and test it. The ports and
+their protocol are given in the interface description (Nampula-DRU
+interface, section "Ports").
+
+The figures below come from run r14, the routed block after its two ECO
+rounds (variant ``eco2``), which is the database that sign-off judges. Each
+table names the run that gave it.
+
+.. include:: tables/status.inc
 
 Placement and pins
 ------------------
 
-The macro is 1,695.84 x 1,130.22 um. The depth stream pins are on the north
-edge, the color pulses and the ISP stream on the east edge, and the clock,
-reset and test pins on the south edge, all on Metal2 and Metal3. Signals
-inside use Metal1 to Metal5, so you can route over the block only on
-TopMetal2.
+The signal pins sit on three edges: the depth stream on the north edge, the
+color pulses and the ISP stream on the east edge, and the clock, reset and
+test pins on the south edge. The west edge has none.
+
+.. include:: tables/pins.inc
+
+Inside the block, signals use Metal1 to Metal5 and the supply straps
+TopMetal1. The abstract blocks Metal1 to TopMetal1 over the outline, apart
+from a 2.735 um strip along the west edge in which the block has no shapes.
+You can route over the block on TopMetal2 only.
 
 Supply
 ------
 
-VDD and VSS are pins on the block's TopMetal1 straps (upright, 4 um wide,
-75.6 um pitch). Feed them from TopMetal2 straps across the block, every
-100 um for each supply, with VDD at 25 um and VSS at 75 um from the block's
-bottom edge in each 100 um period. The specification gives the block 3% of
-the supply for its own static drop, judged with feed points at exactly these
-crossings. The drops of the levels add, so the chip's grid must keep its own
-drop to the block's pins within what is left of the chip's budget.
+VDD and VSS are pins on the block's own TopMetal1 straps, which run upright
+over the core. Feed them from TopMetal2 straps that run east to
+west across the block, every 100 um for each supply, with VDD at 25 um and
+VSS at 75 um above the block's bottom edge in each 100 um period, and with
+a via stack at every crossing of a strap and a pin of its net.
 
-Timing
-------
+The specification gives the block 3% of the supply on each rail for its own
+static drop, judged with feed points at exactly these crossings. The drops
+of the levels add, so your grid must keep its own drop to the block's pins
+within what is left of the chip's budget.
 
-The ISP interface keeps 65% of the period outside the block: ``m_isp_``
-outputs are budgeted at 4.9 ns of output delay and ``m_isp_tready`` at
-4.9 ns of input delay. The depth stream has 3.0 ns outside and the color
-pulses 3.4 ns. All budgets count from the mean clock arrival at the block's
-registers, so the chip's clock must reach ``clk_core`` with the latency that
-the Liberty view states.
+.. include:: tables/supply.inc
 
-Reset and test
---------------
+The drop is an estimate. It is static, with ideal supplies at the feed
+points, it is driven by the ``workload`` power at the typical corner below,
+and the SRAM macros enter only through their abstract views, so their own
+internal grids are not part of it.
 
-Hold ``rst_n`` low for at least 4 cycles of ``clk_core``. In scan test, set
-``test_mode`` high, shift at up to 25 MHz on ``scan_in`` and ``scan_out``
-with ``scan_en`` high, and keep ``rst_n`` high while shifting.
+Power
+-----
+
+.. include:: tables/power.inc
+
+The power is an estimate as well. It is computed at the typical corner
+only, the activity comes from a simulation without cell delays, so glitch
+power is left out, and the macros' share comes from their Liberty view.
+
+Clock
+-----
+
+``clk_core`` is the only clock, at 133 MHz (7.52 ns) in function and at up
+to 25 MHz (40 ns) in scan test. It enters on the south edge and one tree
+inside the block feeds every register, every clock gate and the eight SRAM
+clock pins. The block is timed with 225 ps of setup and 50 ps of hold
+uncertainty and 5% of on-chip variation on each side.
+
+.. include:: tables/clock.inc
+
+The port budgets below count from the mean arrival, so the chip registers
+that talk to the block should see the clock at about the time of
+``clk_core``'s arrival plus that mean. The Liberty views give the least and
+most as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
+``clk_core``, which your clock tree tool can balance against.
+
+Port budgets
+------------
+
+The specification splits each period between the block and the chip. The
+table gives the chip's share in the func mode, in ns of the 7.52 ns period,
+counted from the mean clock arrival at the block's registers. Every minimum
+is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Outside (ns)
+   * - ``s_depth_tdata``, ``s_depth_tuser``, ``s_depth_tlast``, ``s_depth_tvalid``
+     - in
+     - 3.0
+   * - ``s_depth_tready``
+     - out
+     - 3.0
+   * - ``color_frame``, ``color_line``
+     - in
+     - 3.4
+   * - ``m_isp_tdata``, ``m_isp_tuser``, ``m_isp_tlast``, ``m_isp_tvalid``
+     - out
+     - 4.9
+   * - ``m_isp_tready``
+     - in
+     - 4.9
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 3.0
+   * - ``scan_out``
+     - out
+     - 3.0
+
+The ISP interface keeps 65% of the period outside the block, since its
+merge register sits across the die. The budgets assume an sg13g2_buf_4
+driving every input and 20 fF on every output. ``rst_n`` has no budget. It
+is asserted asynchronously, and the path from it to the synchronizer and
+through the test bypass to the reset tree is held within one period inside
+the block. In the scan mode every port but the clock and the reset has
+20 ns each way of the 40 ns period.
+
+Timing views
+------------
+
+Each Liberty view is written in an OpenROAD session of its own, with only its
+corner's libraries and the sign-off SPEF loaded, and without derate, input
+driving cell or output load. The clock pin states the insertion delay to the
+block's registers. The clock-to-output tables are indexed by the whole load
+on the block's output driver, so add the pin's own capacitance, which the
+view states, to your load when you read them by hand. A setup arc is the data
+delay from the pin to the capturing register, less that register's clock
+latency, plus its own setup time.
+
+The table compares some of the arcs at the ISP and depth ports and on the
+clock pin with the block's own timing.
+
+.. include:: tables/liberty_arcs.inc
+
+These figures come from views rebuilt from the r14 database with the current
+``make handoff``. The views written in run r14 itself counted the flow's
+20 fF output load twice in their clock-to-output arcs and read 0.03 to
+0.09 ns slow on ``m_isp_tvalid``.
+
+Modes
+-----
+
+The block has two modes. In func, ``test_mode`` and ``scan_en`` are 0 and
+``clk_core`` runs at 7.52 ns. In scan, ``test_mode`` is 1, ``scan_en``
+switches between shift and capture, and ``clk_core`` runs at 40 ns.
+
+The Liberty views are written with ``scan_en`` and ``test_mode`` free, so
+each arc is the worst over both modes. A case analysis on the block's
+``test_mode`` or ``scan_en`` pin in your constraints therefore sets only the
+chip logic that drives the pin and removes nothing inside the view. Set
+those pins at their drivers as each chip mode requires. The views are then
+safe in both modes, and pessimistic in func wherever a pin's worst arc is a
+scan path.
+
+To time the block exactly in one mode, use its netlist with its SPEF and
+the mode's SDC (``nampula_dru.func.sdc`` or ``nampula_dru.scan.sdc``).
+Their port budgets count from the clock pin of the register nearest the mean
+clock arrival over the three corners (``-reference_pin``). At the chip level
+the Liberty views take the place of these files.
+
+Reset
+-----
+
+``rst_n`` is active low and asserted asynchronously. It is released through
+a two-stage synchronizer, so hold it low for at least 4 cycles of
+``clk_core``. The SRAM contents are not cleared and are never read before
+they are written. In scan test, ``test_mode`` bypasses the synchronizer, so
+that the tester controls every register's reset, and ``rst_n`` must change
+only while ``clk_core`` is stopped.
+
+Scan test
+---------
+
+Every flop is an sg13g2_sdfrbp_1 on one of eight chains, each running from
+``scan_in[k]`` to ``scan_out[k]``.
+
+.. include:: tables/scan.inc
+
+To test the block, set ``test_mode`` high and keep it there. Shift with
+``scan_en`` high at up to 25 MHz, with ``rst_n`` high, and lower ``scan_en``
+for the capture cycles. The clock gates take ``scan_en`` as their test
+enable, so every register is clocked while you shift. The SRAM macros are not
+on the chains, and their enables are held low while ``scan_en`` is high.
+Every chain of the run r14 netlist shifts clean in simulation.
 
 Hand-off views
 --------------
-
-The block is handed over as the files below. ``make handoff`` writes them
-from the routed database of the variant in ``HANDOFF_VARIANT`` (``eco`` by
-default) into ``build/handoff/``, takes the SPEF from the sign-off run in
-``HANDOFF_PARASITICS``, and then checks with ``scripts/check_handoff.py``
-that the views agree on pins, size, corners and clock-to-output order.
 
 .. list-table::
    :header-rows: 1
@@ -82,23 +220,36 @@ that the views agree on pins, size, corners and clock-to-output order.
      - Parasitics of the sign-off extraction
      - One file for each of the three corners
    * - ``nampula_dru.func.sdc``, ``nampula_dru.scan.sdc``
-     - Constraints of the function and scan modes
+     - Constraints of the func and scan modes
      - All
 
-Each timing model is written in an OpenROAD session of its own, with only
-its corner's libraries and SPEF loaded. The clock pin states the insertion
-delay to the block's registers (``min_clock_tree_path`` and
-``max_clock_tree_path``), and every other arc counts from the clock pin.
-No input driving cell is applied, so the arcs hold only the block's own
-delay and your chip's drivers add theirs.
+``make handoff`` writes them into ``build/handoff/`` from the routed
+database that sign-off judges (variant ``eco2``, or the one given with
+``VARIANT`` or ``ROUTED_DB``) and the SPEF of the sign-off run in
+``SPEF_DIR``. It then checks with ``scripts/check_handoff.py`` that the views
+agree on pins, size, corners and clock-to-output order. The fast view uses
+the SRAM's fast view, which is characterized at -55 °C, with the standard
+cells at -40 °C.
 
-The models are written from the flow constraints, in which ``scan_en`` and
-``test_mode`` are free, so they hold the arcs of both modes. Select the mode
-by case analysis on those pins in your chip's constraints. The fast model
-uses the SRAM's fast view, which is characterised at -55 °C, with the
-standard cells at -40 °C.
+The tables on this page live in ``doc/tables/``. ``make integration-tables
+RELEASE_RUN=<run>`` writes them again from the hand-off views, the sign-off
+report and the routed database of that run.
 
-The two SDC files are for timing the block alone with its netlist and SPEF.
-Their port budgets count from the clock pin of the register nearest the
-mean clock arrival over the three corners (``-reference_pin``). At the chip
-level the Liberty views take the place of these files.
+What was not run
+----------------
+
+For run r14:
+
+* The views have not been used in a chip-level timing run. Of their arcs,
+  only those in the table above were compared with the block's own timing.
+* Neither crosstalk nor dynamic IR drop was analysed, and no
+  electromigration limit was checked.
+* DRC did not check density, and DRC and LVS treat the SRAM macros as
+  black boxes.
+* Power and IR drop were computed at the typical corner only.
+* The scan chains were shifted in simulation. No test patterns were
+  generated, so there is no fault coverage, and capture was timed at 25 MHz
+  only.
+* Equivalence with the RTL was proved with ``scan_en`` at 0 only.
+* The extraction is nominal. Its slow and fast corners scale the
+  capacitance by 1.12 and 0.88.
