@@ -152,7 +152,8 @@ picture:
 # runs/signoff.csv)
 signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts grt route final eco eco2
-	NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh
+	NUM_CORES=$(NUM_CORES) VARIANT=$(VARIANT) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh
 
-# Hand-off views
+# Hand-off views and release tables
 include flow/handoff.mk
+include flow/release.mk

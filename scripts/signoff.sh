@@ -4,7 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 NUM_CORES="${NUM_CORES:-8}"
-RESULTS=build/flow/results/ihp-sg13g2/nampula_dru/eco2
+VARIANT="${VARIANT:-eco2}"
+RESULTS=build/flow/results/ihp-sg13g2/nampula_dru/$VARIANT
 START=$SECONDS
 failed=()
 
@@ -32,7 +33,7 @@ done
 # Only SIGNOFF PASS counts; OPEN leaves pending items and is no sign-off
 signoff_verdict() {
   mkdir -p build/signoff
-  signoff run signoff/nampula_dru.toml -j "$NUM_CORES" ${SIGNOFF_ARGS:-} | tee build/signoff/nampula_dru.log
+  signoff run signoff/nampula_dru.toml -D variant="$VARIANT" -j "$NUM_CORES" ${SIGNOFF_ARGS:-} | tee build/signoff/nampula_dru.log
   local verdict
   verdict=$(grep -o 'SIGNOFF [A-Z]*' build/signoff/nampula_dru.log | tail -1)
   echo "verdict: ${verdict:-none}"

@@ -110,7 +110,7 @@ Open, each in `signoff/pending` for run r14:
   before routing is the next attempt.
 
 The hand-off views of the best database (r15) are built by
-`make handoff HANDOFF_VARIANT=...` and pass their check. The next steps are
+`make handoff VARIANT=...` and pass their check. The next steps are
 in `runs/r14_two_round_eco.rst` and `runs/r15_eco_func_view.rst`, and
 short report excerpts of r14 (worst path per mode and corner, IR drop,
 clocks, congestion) in `runs/r14_excerpts.txt`.
