@@ -28,7 +28,19 @@ $(VIEWS)/$(SRAM)_%.lib: $(KIT_LIB)/$(SRAM)_%.lib
 	grep -q 'max_capacitance  : "0.064"' $@.tmp
 	mv $@.tmp $@
 
-views: $(SRAM_LIBS)
+# The flow's copy holds A_DOUT to 42 fF. Each bank's 48 outputs run side by
+# side on Metal3 and extract at about 0.27 fF/um at the slow corner, against
+# the 0.175 fF/um of the flow's estimate, so a net estimated at 42 fF reaches
+# sign-off's 64 fF (run r16). The ECO and the reports use the 64 fF copy.
+FLOW_SRAM_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(VIEWS)/flow/$(SRAM)_$(corner).lib)
+
+$(VIEWS)/flow/$(SRAM)_%.lib: $(KIT_LIB)/$(SRAM)_%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.042"/' $< > $@.tmp
+	grep -q 'max_capacitance  : "0.042"' $@.tmp
+	mv $@.tmp $@
+
+views: $(SRAM_LIBS) $(FLOW_SRAM_LIBS)
 
 synth: views
 	$(ORFS) synth

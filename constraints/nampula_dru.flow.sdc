@@ -29,7 +29,10 @@ set_max_transition 1.0 [current_design]
 
 # Row bank outputs
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 under a pF
-# unit, which no load meets. Hold the pins to 0.064 pF (64 fF) here instead.
+# unit, which no load meets. Sign-off holds the pins to 64 fF by this line.
+# OpenROAD's repair takes no pin limit from an SDC, so the flow reads its
+# limit from the SRAM views that the Makefile writes (42 fF, below 64 fF to
+# allow for the estimate).
 set_max_capacitance 0.064 [get_pins */A_DOUT*]
 
 # Budgets count from the mean clock arrival at the registers

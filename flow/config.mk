@@ -18,9 +18,10 @@ export NAMPULA_SDC   = $(SDC_FILE)
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds
 
-# The SRAM's Liberty comes from the copies that the top Makefile writes, with
-# A_DOUT's max_capacitance in the file's own unit
-SRAM_VIEWS ?= $(NAMPULA_ROOT)/build/views
+# The SRAM's Liberty comes from the flow's copies that the top Makefile
+# writes, with A_DOUT's max_capacitance in the file's own unit and below
+# sign-off's limit
+SRAM_VIEWS ?= $(NAMPULA_ROOT)/build/views/flow
 export ADDITIONAL_LIBS      = $(SRAM_VIEWS)/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_TYP_LIBS  = $(SRAM_VIEWS)/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib

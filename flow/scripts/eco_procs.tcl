@@ -240,9 +240,26 @@ proc eco_rehang_trunk_sinks {block limit reach} {
           set best_distance $distance
         }
       }
-      if {$best eq ""} {
-        utl::warn FLW 933 "No leaf net below [$net getName] has room for [[$iterm getInst] getName]."
-        continue
+      # Give the register a leaf buffer of its own when no leaf with room is
+      # within reach
+      if {$best eq "" || $best_distance > $reach} {
+        set index 0
+        while {[$block findInst clkbuf_leaf_rehang_$index] ne "NULL"} {
+          incr index
+        }
+        set copy [odb::dbInst_create $block [[lindex $leaves 0 0] getMaster] clkbuf_leaf_rehang_$index]
+        set best [odb::dbNet_create $block clknet_leaf_rehang_$index]
+        $best setSigType CLOCK
+        foreach pin [$copy getITerms] {
+          if {[$pin isInputSignal]} {
+            $pin connect $net
+          } elseif {[$pin isOutputSignal]} {
+            $pin connect $best
+          }
+        }
+        eco_place_at $copy $x $y
+        lappend leaves [list $copy $best]
+        utl::info FLW 946 "Added [$copy getName] on [$net getName], since no leaf below it with room is within reach."
       }
       $iterm disconnect
       $iterm connect $best
