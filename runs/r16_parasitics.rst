@@ -67,3 +67,32 @@ in dense buses and the clock routing. The flow therefore repairs setup to a
 margin of 0.1 ns (``SETUP_SLACK_MARGIN``) at placement, after the clock tree
 and after global routing, so that the ECO is left with tens of picoseconds.
 Hold, where the estimate is pessimistic, keeps its 0.05 ns margin.
+
+What the fit does not cover
+---------------------------
+
+On r17's routed base database (commit 39becc5), the placement estimate
+with the fitted values gives 298.5 pF of wire at the slow corner and
+sign-off's extraction 311.7 pF, 4% more. Single nets spread much wider.
+Sign-off's worst path there (lane 1, ``start_dir`` to ``min_hold[7]``)
+misses by 0.352 ns, while the estimate gives the same endpoint +0.504 ns.
+Along it, ``start_dir``'s output carries 105 fF against 76 fF estimated and
+a gate in the seed logic 49 fF against 31 fF, so the data arrives 0.64 ns
+later. With thousands of paths within a few tenths of a nanosecond, the
+worst extracted path is the one whose nets came out heaviest, and a flow
+margin of 0.1 ns does not cover it. The ECO, which repairs on sign-off's
+extraction, closes that last part.
+
+The row bank outputs are the other case. Each bank's 48 ``A_DOUT`` nets run
+side by side on Metal3 to their read-data registers, and extract at about
+0.27 fF/um at the slow corner (``g_lane[3].u_lane/bank0_dout[5]``: 331 um,
+91 fF), where the estimate takes 0.175 fF/um. Run r16 left nine pins over
+the 64 fF limit and r17 six. The SRAM view that the flow reads now holds the
+pins to 42 fF (``make views`` writes it under ``build/views/flow``), which
+flagged 20 of them after placement in a trial from r16's placement. The ECO
+and the reports keep the 64 fF view.
+
+Note that ``set_max_capacitance`` on the macro pins in the flow SDC has no
+effect in OpenROAD: a trial on the placed database found no violator with a
+pin limit of 42 fF, and the first violators once the design-wide limit was
+set. Sign-off applies the same line in its own SDCs.
