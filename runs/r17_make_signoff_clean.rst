@@ -77,3 +77,31 @@ would remove the detour through a failing state. It has not been tried.
 The clock slew of 146 ps against 150 is ``u_config.conv_num[2]``, one of
 three registers that the tree stage left on a trunk net because no leaf
 with room was within reach, the case that r18's flow handles.
+
+The row writer's word FIFO
+--------------------------
+
+The path from ``u_row_writer.column`` to the word FIFO (``word_mem``) was
+the worst in r13 and r14, and it is the worst after placement here too
+(-0.276 ns in the flow's estimate before the clock tree). Read on r17's
+final database with sign-off's SPEF at the slow corner, it keeps +0.312 ns:
+
+.. code-block:: text
+
+   Startpoint: u_row_writer.column[1]$_DFFE_PN0P_
+   Endpoint: u_row_writer.word_mem[123]$_DFFE_PN0P_
+                      2.218    2.218   clock network delay (propagated)
+        6    0.028    0.432    2.650 ^ u_row_writer.column[1]$_DFFE_PN0P_/Q (sg13g2_sdfrbp_1)
+        ...
+        8    0.046    0.348    8.162 v fanout1644/X (sg13g2_buf_1)
+        1    0.004    0.094    8.373 v _20305_/Y (sg13g2_o21ai_1)
+                      1.766    9.286   clock network delay (propagated)
+                               0.312   slack (MET)
+
+The path has 22 cells: the column count is decoded into the word enables
+through four levels of fanout buffers (the FIFO has 20 words of 48 bits, so
+each enable drives 48 multiplexers). The word registers sit behind the FIFO's
+own clock gate (``u_row_writer.fifo_clk``), whose tree reaches them 0.45 ns
+before the column register's clock, and that skew is a third of the path's
+cost beyond its logic. Nothing was changed on this path: with the repair
+margin and the ECO it has 0.3 ns to spare.
