@@ -98,9 +98,9 @@ final database with sign-off's SPEF at the slow corner, it keeps +0.312 ns:
                       1.766    9.286   clock network delay (propagated)
                                0.312   slack (MET)
 
-The path has 22 cells: the column count is decoded into the word enables
-through four levels of fanout buffers (the FIFO has 20 words of 48 bits, so
-each enable drives 48 multiplexers). The word registers sit behind the FIFO's
+The path has 22 cells: from the writer's column count through the decode of
+the write slot to the 285 storage registers (19 slots of 15 bits), with four
+levels of fanout buffers on the decoded selects. The word registers sit behind the FIFO's
 own clock gate (``u_row_writer.fifo_clk``), whose tree reaches them 0.45 ns
 before the column register's clock, and that skew is a third of the path's
 cost beyond its logic. Nothing was changed on this path: with the repair
