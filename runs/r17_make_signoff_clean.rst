@@ -43,22 +43,22 @@ Fixes that followed
 Figures
 -------
 
-=================================== ================== ==================
-Item                                r14 (run of record) r17
-=================================== ================== ==================
-setup, func, slow                   -0.129 ns          +0.114 ns
-hold, fast                          +0.047 ns          +0.041 ns
-capacitance, worst pin              399 fF (of 300)    53 fF on A_DOUT (of 64)
-slew, worst pin                     2.557 ns           0.479 ns (A_ADDR, of 0.595)
-port skew, func, slow               0.484 ns           0.310 ns
-clock slew, typ                     115 ps             146 ps
-placed cells                        32,273             32,183
-utilization                         65.12%             65.17%
-power, workload, typ                64.59 mW           64.54 mW
-DRC                                 0, 3,923 s         0, 2,705 s
-recurrence to A_ADDR, lanes 0 to 3  0.98 to 1.25 ns    1.310, 1.254, 1.502, 1.421 ns
-first cycle, lanes 0 to 3           0.64 to 1.02 ns    0.664, 0.965, 0.829, 0.630 ns
-=================================== ================== ==================
+================================== =================== =============================
+Item                               r14 (run of record) r17
+================================== =================== =============================
+setup, func, slow                  -0.129 ns           +0.114 ns
+hold, fast                         +0.047 ns           +0.041 ns
+capacitance, worst pin             399 fF (of 300)     53 fF on A_DOUT (of 64)
+slew, worst pin                    2.557 ns            0.479 ns (A_ADDR, of 0.595)
+port skew, func, slow              0.484 ns            0.310 ns
+clock slew, typ                    115 ps              146 ps
+placed cells                       32,273              32,183
+utilization                        65.12%              65.17%
+power, workload, typ               64.59 mW            64.54 mW
+DRC                                0, 3,923 s          0, 2,705 s
+recurrence to A_ADDR, lanes 0 to 3 0.98 to 1.25 ns     1.310, 1.254, 1.502, 1.421 ns
+first cycle, lanes 0 to 3          0.64 to 1.02 ns     0.664, 0.965, 0.829, 0.630 ns
+================================== =================== =============================
 
 Weaknesses seen
 ---------------

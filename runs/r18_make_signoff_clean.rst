@@ -30,22 +30,26 @@ points written from the new floorplan (commit 8d81e16, ``--only ir``):
 That is no sign-off run, so run r19 repeats ``make signoff`` from a clean
 clone of 8d81e16.
 
-=================================== ============ ============
-Item                                r17          r18
-=================================== ============ ============
-setup, func, slow                   +0.114 ns    +0.053 ns
-hold, fast                          +0.041 ns    +0.052 ns
-worst A_DOUT capacitance, slow      53.0 fF      51.6 fF
-A_DOUT violations after placement   none seen    21 more repaired by the resizer (64 cap violations against 43)
-clock registers given a new leaf    none (3 left on trunks)  5 leaf buffers, 0 left
-clock slew, typ                     146 ps       68 ps
-port skew, func, slow               0.310 ns     0.242 ns
-ECO clock changes, both rounds      none         none
-placed cells, utilization           32,183, 65.17%  32,244, 65.24%
-power, workload, typ                64.54 mW     64.86 mW
-recurrence to A_ADDR, lanes 0 to 3  1.310, 1.254, 1.502, 1.421 ns  1.144, 1.398, 1.634, 1.100 ns
-first cycle, lanes 0 to 3           0.664, 0.965, 0.829, 0.630 ns  1.070, 0.858, 0.924, 0.676 ns
-=================================== ============ ============
+===================================== ============================= =============================
+Item                                  r17                           r18
+===================================== ============================= =============================
+setup, func, slow                     +0.114 ns                     +0.053 ns
+hold, fast                            +0.041 ns                     +0.052 ns
+worst A_DOUT capacitance, slow        53.0 fF                       51.6 fF
+capacitance violations at the resizer 43                            64
+registers left on trunk nets          3                             0 (5 new leaf buffers)
+clock slew, typ                       146 ps                        68 ps
+port skew, func, slow                 0.310 ns                      0.242 ns
+ECO clock changes, both rounds        none                          none
+placed cells                          32,183                        32,244
+utilization                           65.17%                        65.24%
+power, workload, typ                  64.54 mW                      64.86 mW
+recurrence to A_ADDR, lanes 0 to 3    1.310, 1.254, 1.502, 1.421 ns 1.144, 1.398, 1.634, 1.100 ns
+first cycle, lanes 0 to 3             0.664, 0.965, 0.829, 0.630 ns 1.070, 0.858, 0.924, 0.676 ns
+===================================== ============================= =============================
+
+The resizer's 21 further capacitance violations after placement are row bank
+outputs over the flow's 42 fF.
 
 The ECO's first round again passed through a failing state (sign-off's
 extraction of round one: -0.764 ns on 743 endpoints) before its second
