@@ -20,3 +20,4 @@ r15,64350dc,eco round 3 on r14 (timing checks only),0.085,0.000,0.048,0,,,,
 r16,39becc5,route (development run from r13's synthesis; sign-off timing checks on base; no ECO),-0.086,-0.114,0.001,0,,,,
 r17,39becc5,make signoff (clean),0.114,0.000,0.041,0,0,1208102,32183,65.17
 r18,7553b4f,make signoff (clean; IR with the old feed points),0.053,0.000,0.052,0,0,1209347,32244,65.24
+r19,8d81e16,make signoff (clean) SIGNOFF PASS,0.053,0.000,0.052,0,0,1209347,32244,65.24
