@@ -8,7 +8,7 @@ need to place it in the chip, feed it, time it and test it. The ports and
 their protocol are given in the interface description (Nampula-DRU
 interface, section "Ports").
 
-The figures below come from run r14, the routed block after its two ECO
+The figures below come from run r19, the routed block after its two ECO
 rounds (variant ``eco2``), which is the database that sign-off judges. Each
 table names the run that gave it.
 
@@ -136,8 +136,8 @@ clock pin with the block's own timing.
 
 .. include:: tables/liberty_arcs.inc
 
-These figures come from views rebuilt from the r14 database with the current
-``make handoff``. The views written in run r14 itself counted the flow's
+The views of run r19 were written by ``make handoff`` at the end of that run.
+Views written before commit addad1f (run r14 and earlier) counted the flow's
 20 fF output load twice in their clock-to-output arcs and read 0.03 to
 0.09 ns slow on ``m_isp_tvalid``.
 
@@ -185,7 +185,16 @@ To test the block, set ``test_mode`` high and keep it there. Shift with
 for the capture cycles. The clock gates take ``scan_en`` as their test
 enable, so every register is clocked while you shift. The SRAM macros are not
 on the chains, and their enables are held low while ``scan_en`` is high.
-Every chain of the run r14 netlist shifts clean in simulation.
+Every chain of the run r19 netlist shifts clean in simulation.
+
+Recurrence margin
+-----------------
+
+The search recurrence of each lane takes two cycles, and ``LANES`` sets how
+many lanes share the clock. This is the worst routed slack of each lane at
+the slow corner, from ``make recurrence-table``:
+
+.. include:: tables/recurrence.inc
 
 Hand-off views
 --------------
@@ -238,7 +247,7 @@ report and the routed database of that run.
 What was not run
 ----------------
 
-For run r14:
+For run r19:
 
 * The views have not been used in a chip-level timing run. Of their arcs,
   only those in the table above were compared with the block's own timing.
