@@ -16,7 +16,9 @@ not apply, and `signoff/pending` is empty. Every project check passed on the
 same database: the scan flush of all eight chains, the four-state reset
 check, the floorplan and scan check, the routed per-lane recurrence slack,
 the clock report, and the hand-off views with their check. The release is
-cut from this database, and `runs/release_1.0.rst` records it.
+cut from this database: `signoff run signoff/nampula_dru.toml --release` on
+it gave SIGNOFF PASS (29 checks pass, the record check among them), and
+`runs/release_1.0.rst` records the release.
 
 ![Routed block, run r19](doc/images/routed.png)
 
