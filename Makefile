@@ -154,6 +154,28 @@ clock-report: views
 	    $(REPORT_RUN) scripts/clock_report.tcl | tee $(REPORTS)/clock_$$corner.log || exit 1; \
 	done
 
+# The tree after the clock tree stage (or any later database): cells by type,
+# insertion delay, skew and slew at each corner, and the tree's power at the
+# typical corner (with TREE_ACTIVITY, sign-off's activity file of a workload
+# run, for the clock gates' rates)
+TREE_DB       ?= $(RESULTS)/4_cts.odb
+TREE_REPORTS  ?= $(CURDIR)/build/reports/cts
+TREE_ACTIVITY ?=
+
+.PHONY: clock-tree
+clock-tree: views
+	mkdir -p $(TREE_REPORTS)
+	set -o pipefail; for corner in slow typ fast; do \
+	  DB=$(TREE_DB) SRAM_VIEWS=$(VIEWS) CORNER=$$corner ACTIVITY=$(TREE_ACTIVITY) \
+	    $(REPORT_RUN) scripts/clock_tree_report.tcl | tee $(TREE_REPORTS)/tree_$$corner.log || exit 1; \
+	done
+	set -o pipefail; for corner in slow fast; do \
+	  DB=$(TREE_DB) SPEF= SRAM_VIEWS=$(VIEWS) CORNER=$$corner \
+	    $(REPORT_RUN) scripts/clock_report.tcl | tee $(TREE_REPORTS)/clock_$$corner.log || exit 1; \
+	done
+	set -o pipefail; DB=$(TREE_DB) SRAM_VIEWS=$(VIEWS) \
+	  $(REPORT_RUN) scripts/recurrence_slack.tcl | tee $(TREE_REPORTS)/recurrence.log
+
 # Draw the routed block for the README
 .PHONY: picture
 picture:

@@ -380,6 +380,36 @@ kit's Liberty limits fanout to 8, which binds the tree too. ``scan`` mode
 runs the same clock at 40 ns with ``test_mode`` high, which bypasses the
 reset synchronizer, and ``scan_en`` free.
 
+The tree's buffers are chosen by level from the kit's typical Liberty, and
+its slew limit at the registers' clock pins is 150 ps at the typical corner.
+Each level is sized for about two thirds of that limit, so that the slow
+corner and the extracted wire still leave margin.
+
+=================== ================================= =====================
+Level               Load                              Buffer
+=================== ================================= =====================
+leaf                8 clock pins of 2.94 fF, and up   ``sg13g2_buf_4``
+                    to 250 um of wire (a cluster 100
+                    um across) at 0.157 fF/um, about
+                    63 fF
+trunk               200 um of wire between buffers,   ``sg13g2_buf_8``
+                    31 fF, and the next level's
+                    inputs, up to 30 fF
+root                the first trunk segment from the  ``sg13g2_buf_8``
+                    clock pin or a clock gate
+=================== ================================= =====================
+
+A leaf of ``sg13g2_buf_2`` gives about 135 ps into 63 fF, too close to the
+limit, and ``sg13g2_buf_4`` gives about 78 ps. ``sg13g2_buf_8`` would gain
+little on a leaf for twice the internal energy (0.037 against 0.019 pJ a
+rising edge). A trunk of ``sg13g2_buf_8`` gives about 44 ps into 60 fF and
+keeps the long segments sharp. ``sg13g2_buf_16``, the tree builder's own
+choice when no list is given, draws 0.074 pJ a rising edge and loads its
+driver with 17 fF, four times an ``sg13g2_buf_4``. Clusters keep at most 8
+sinks because of the fanout limit, and trunks are buffered every 200 um.
+After the tree stage, clock nets over the fanout limit are split, and
+registers hung on a trunk far from its buffer are moved to a leaf.
+
 The recurrence budget at the slow corner is 7.52 ns less 225 ps of
 uncertainty and 5% of derate on each side. The first cycle holds the macro
 access (about 5.3 ns into the read-data registers). The second cycle holds

@@ -91,13 +91,18 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/post_place.tcl
 
 #-------------------------------------------------------------------------------
 # Clock tree
-# Liberty's fanout limit of 8 binds the tree too
-export CTS_CLUSTER_SIZE = 8
-
-# Buffer the trunks every 200 um. At 100 um most of the tree's levels were
-# repeaters with a fanout of one, which put the registers 2.6 ns behind the
-# clock pin and the clock gates 1.9 ns ahead of their registers (run r06).
-export CTS_BUF_DISTANCE = 200
+# The buffers by level are derived in the specification (Clocking): leaves of
+# sg13g2_buf_4 for clusters of up to 8 sinks within 100 um, sg13g2_buf_8 for
+# the trunks and the roots. The stock choice put sg13g2_buf_16 everywhere,
+# 1,279 of them, 27 mW of the 64.86 mW of run r19. Liberty's fanout limit of
+# 8 binds the tree too. Trunks are buffered every 200 um: at 100 um most of
+# the tree's levels were repeaters with a fanout of one (run r06).
+# CTS_ARGS replaces the separate settings, so they are all given here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+                  -sink_clustering_buffer sg13g2_buf_4 \
+                  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+                  -distance_between_buffers 200
 
 # Port budgets follow the built tree, so repair runs after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1

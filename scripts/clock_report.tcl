@@ -1,7 +1,8 @@
 # Clock arrival at the recurrence and port registers
 
 # Usage: openroad -exit scripts/clock_report.tcl, with DB, SPEF (the folder of
-# extracted parasitics), SRAM_VIEWS and CORNER (slow or fast) set
+# extracted parasitics, or empty for a placed database with its tree),
+# SRAM_VIEWS and CORNER (slow or fast) set
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/scripts/routed_report.tcl
 foreach name {DB SPEF SRAM_VIEWS CORNER} {

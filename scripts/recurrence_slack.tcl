@@ -34,7 +34,23 @@ if {$spef_dir ne ""} {
     read_liberty $lib
   }
   read_db $database
-  source $platform/setRC.tcl
+
+  # After the clock tree stage, time the built tree with the flow's fitted
+  # wire values; before it, ideal clocks and the kit's values
+  set built 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      set built 1
+      break
+    }
+  }
+  if {$built} {
+    set ::clock_tree_built 1
+    source $root/flow/scripts/layer_rc.tcl
+    puts "Clock tree built: propagated clocks, fitted wire values"
+  } else {
+    source $platform/setRC.tcl
+  }
   read_sdc $sdc
   estimate_parasitics -placement
 }

@@ -24,6 +24,23 @@ proc read_routed {database spef_dir corner sdc} {
   }
   lassign [dict get $corner_views $corner] cells macro extraction
   set libs [list $platform/lib/$cells.lib $::env(SRAM_VIEWS)/$macro.lib]
+  # Without a SPEF folder, a placed database with its tree is read with the
+  # flow's fitted wire values
+  if {$spef_dir eq ""} {
+    foreach path [concat $libs [list $database $sdc]] {
+      require_file $path
+    }
+    puts "Reading $database at the $corner corner with estimated parasitics and $sdc"
+    foreach lib $libs {
+      read_liberty $lib
+    }
+    read_db $database
+    source $::root/flow/scripts/layer_rc.tcl
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    estimate_parasitics -placement
+    return
+  }
   set spef $spef_dir/$extraction.spef
   foreach path [concat $libs [list $database $spef $sdc]] {
     require_file $path
