@@ -45,3 +45,8 @@ reason = "test_mode bypasses the synchronizer so that the tester controls every 
 [[timing.macro_pin]]
 name = ["*u_macro/A_DOUT*"]
 reason = "the kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 under a pF unit; the SDC holds the pins to 0.064 pF"
+
+# Power of the workload run at the typical corner, release 1.1's target
+[[goal]]
+figure = "power_mw"
+max = 48.0
