@@ -69,6 +69,7 @@ module dru_config #(
   logic [1:0]  desc_free_next;
 
   logic        config_clk;
+  logic        conv_clk;
   logic [11:0] k_low;
   logic [11:0] k_high;
   logic [23:0] active_k;
@@ -201,18 +202,32 @@ module dru_config #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       conv_valid   <= 1'b0;
-      conv_num     <= '0;
-      conv_den     <= '0;
-      conv_side    <= '0;
       desc_push    <= 1'b0;
       desc_pairing <= 1'b0;
     end else begin
       conv_valid   <= pass;
-      conv_num     <= is_frame ? desc_k : active_k;
-      conv_den     <= port_data;
-      conv_side    <= {pairing, is_frame, port_last};
       desc_push    <= pass & is_frame;
       desc_pairing <= pass & pairing;
+    end
+  end
+
+  // The converter reads its operands only with conv_valid
+  dru_clock_gate u_conv_gate (
+    .clk     (clk),
+    .enable  (pass | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (conv_clk)
+  );
+
+  always_ff @(posedge conv_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      conv_num  <= '0;
+      conv_den  <= '0;
+      conv_side <= '0;
+    end else begin
+      conv_num  <= is_frame ? desc_k : active_k;
+      conv_den  <= port_data;
+      conv_side <= {pairing, is_frame, port_last};
     end
   end
 

@@ -57,16 +57,31 @@ module dru_lane #(
   logic        write_bank;
   logic [7:0]  write_addr;
   logic [47:0] write_data;
+  logic        write_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_en   <= 1'b0;
       write_bank <= 1'b0;
-      write_addr <= 8'd0;
-      write_data <= 48'd0;
     end else begin
       write_en   <= wr_en;
       write_bank <= wr_bank;
+    end
+  end
+
+  // Address and data are used only with write_en
+  dru_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (wr_en | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_addr <= 8'd0;
+      write_data <= 48'd0;
+    end else begin
       write_addr <= wr_addr;
       write_data <= wr_data;
     end
@@ -246,8 +261,18 @@ module dru_lane #(
   logic [9:0]  start_width_m1;
   logic        start_dir;
   logic [9:0]  start_pos;
+  logic        start_clk;
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  // The gates below open within the lane gate in the slots that load their
+  // registers, so each register sees the edges it used to act on
+  dru_clock_gate u_start_gate (
+    .clk     (clk),
+    .enable  (gate_enable & ((slot == 4'd7) | (slot == 4'd8) | (slot == 4'd9)) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_disp     <= 12'd0;
       start_x        <= 10'd0;
@@ -373,7 +398,16 @@ module dru_lane #(
   end
 
   // Move the contexts at the period boundary
-  always_ff @(posedge gclk or negedge rst_n) begin
+  logic context_clk;
+
+  dru_clock_gate u_context_gate (
+    .clk     (clk),
+    .enable  (gate_enable & (slot == 4'd11) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_valid    <= 1'b0;
       tail_bank     <= 1'b0;
@@ -393,7 +427,7 @@ module dru_lane #(
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid    <= 1'b0;
       head_first    <= 1'b0;
@@ -454,54 +488,127 @@ module dru_lane #(
   end
 
   // Hold the addresses of seeds that wait for their slot
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      min_hold   <= 10'd0;
-      max_hold   <= 10'd0;
+  logic min_hold_clk;
+  logic max_hold_clk;
+  logic prev_start_clk;
+
+  dru_clock_gate u_min_hold_gate (
+    .clk     (clk),
+    .enable  (gate_enable & ((slot == 4'd2) | (slot == 4'd6) | (slot == 4'd8)) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (min_hold_clk)
+  );
+
+  dru_clock_gate u_max_hold_gate (
+    .clk     (clk),
+    .enable  (gate_enable & ((slot == 4'd4) | (slot == 4'd9)) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (max_hold_clk)
+  );
+
+  dru_clock_gate u_prev_start_gate (
+    .clk     (clk),
+    .enable  (gate_enable & (slot == 4'd10) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (prev_start_clk)
+  );
+
+  always_ff @(posedge min_hold_clk or negedge rst_n) begin
+    if (!rst_n)
+      min_hold <= 10'd0;
+    else if (slot == 4'd8)
+      min_hold <= start_pos;
+    else
+      min_hold <= step_pos;
+  end
+
+  always_ff @(posedge max_hold_clk or negedge rst_n) begin
+    if (!rst_n)
+      max_hold <= 10'd0;
+    else if (slot == 4'd9)
+      max_hold <= start_pos;
+    else
+      max_hold <= step_pos;
+  end
+
+  always_ff @(posedge prev_start_clk or negedge rst_n) begin
+    if (!rst_n)
       prev_start <= 10'd0;
-    end else begin
-      case (slot)
-        4'd2, 4'd6: min_hold   <= step_pos;
-        4'd4:       max_hold   <= step_pos;
-        4'd8:       min_hold   <= start_pos;
-        4'd9:       max_hold   <= start_pos;
-        4'd10:      prev_start <= start_pos;
-        default:    ;
-      endcase
-    end
+    else
+      prev_start <= start_pos;
   end
 
   // Keep each seed's candidate, or its latest disparity until it converges
-  always_ff @(posedge gclk or negedge rst_n) begin
+  logic min_clk;
+  logic max_clk;
+  logic prev_clk;
+
+  dru_clock_gate u_min_gate (
+    .clk     (clk),
+    .enable  (gate_enable & eval_min & (first_min | ~min_conv) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (min_clk)
+  );
+
+  dru_clock_gate u_max_gate (
+    .clk     (clk),
+    .enable  (gate_enable & eval_max & (first_max | ~max_conv) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (max_clk)
+  );
+
+  dru_clock_gate u_prev_gate (
+    .clk     (clk),
+    .enable  (gate_enable & eval_prev & (first_prev | ~prev_conv) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (prev_clk)
+  );
+
+  always_ff @(posedge min_clk or negedge rst_n) begin
     if (!rst_n) begin
-      min_conv   <= 1'b0;
-      min_value  <= 12'd0;
-      max_conv   <= 1'b0;
-      max_value  <= 12'd0;
+      min_conv  <= 1'b0;
+      min_value <= 12'd0;
+    end else begin
+      min_conv  <= converged;
+      min_value <= disp;
+    end
+  end
+
+  always_ff @(posedge max_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_conv  <= 1'b0;
+      max_value <= 12'd0;
+    end else begin
+      max_conv  <= converged;
+      max_value <= disp;
+    end
+  end
+
+  always_ff @(posedge prev_clk or negedge rst_n) begin
+    if (!rst_n) begin
       prev_conv  <= 1'b0;
       prev_value <= 12'd0;
     end else begin
-      if (eval_min && (first_min || !min_conv)) begin
-        min_conv  <= converged;
-        min_value <= disp;
-      end
-      if (eval_max && (first_max || !max_conv)) begin
-        max_conv  <= converged;
-        max_value <= disp;
-      end
-      if (eval_prev && (first_prev || !prev_conv)) begin
-        prev_conv  <= converged;
-        prev_value <= disp;
-      end
+      prev_conv  <= converged;
+      prev_value <= disp;
     end
   end
 
   // Fold the pair in slot 1, choose the winner in slot 9
-  always_ff @(posedge gclk or negedge rst_n) begin
+  logic best_clk;
+
+  dru_clock_gate u_best_gate (
+    .clk     (clk),
+    .enable  (gate_enable & ((slot == 4'd1) | (slot == 4'd9)) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_conv  <= 1'b0;
       best_value <= 12'd0;
-    end else if (slot == 4'd1 || slot == 4'd9) begin
+    end else begin
       best_conv  <= merge_conv;
       best_value <= merge_value;
     end
@@ -510,23 +617,37 @@ module dru_lane #(
   assign res_disp = best_value;
 
   // Next-row register and credits
+  logic held_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      row_held <= 1'b0;
+    else if (row_push)
+      row_held <= 1'b1;
+    else if ((advance && coming_new_row) || skip_row)
+      row_held <= 1'b0;
+  end
+
+  dru_clock_gate u_held_gate (
+    .clk     (clk),
+    .enable  (row_push | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_held      <= 1'b0;
       held_bank     <= 1'b0;
       held_width_m1 <= 10'd0;
       held_min      <= 12'd0;
       held_max      <= 12'd0;
       held_dir      <= 1'b0;
-    end else if (row_push) begin
-      row_held      <= 1'b1;
+    end else begin
       held_bank     <= row_bank;
       held_width_m1 <= row_width_m1;
       held_min      <= row_disp_min;
       held_max      <= row_disp_max;
       held_dir      <= row_dir;
-    end else if ((advance && coming_new_row) || skip_row) begin
-      row_held <= 1'b0;
     end
   end
 

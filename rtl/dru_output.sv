@@ -53,6 +53,7 @@ module dru_output #(
   logic [1:0]   lane_rd_ptr [LANES];
   logic [2:0]   lane_count [LANES];
   logic [LANES-1:0] lane_pop;
+  logic [LANES-1:0] lane_clk;
 
   // Raster merge
   logic [9:0]   column;
@@ -70,7 +71,7 @@ module dru_output #(
   logic [1:0]   convert_side;
 
   // Output FIFO and skid buffer
-  logic                  fifo_gclk;
+  logic [FIFO_DEPTH-1:0] fifo_clk;
   logic [WORD_W-1:0]     fifo_data [FIFO_DEPTH];
   logic [4:0]            fifo_wr_ptr;
   logic [4:0]            fifo_rd_ptr;
@@ -148,22 +149,16 @@ module dru_output #(
     if (!rst_n) begin
       for (int lane = 0; lane < LANES; lane++) begin
         result_valid[lane] <= 1'b0;
-        result_disp[lane] <= '0;
         lane_wr_ptr[lane] <= '0;
         lane_rd_ptr[lane] <= '0;
         lane_count[lane] <= '0;
-        for (int entry = 0; entry < RESULTS; entry++) begin
-          lane_data[lane][entry] <= '0;
-        end
       end
       res_credit <= '0;
     end else begin
       res_credit <= lane_pop;
       for (int lane = 0; lane < LANES; lane++) begin
         result_valid[lane] <= res_valid[lane];
-        result_disp[lane] <= res_disp[lane];
         if (result_valid[lane]) begin
-          lane_data[lane][lane_wr_ptr[lane]] <= result_disp[lane];
           lane_wr_ptr[lane] <= lane_wr_ptr[lane] + 2'd1;
         end
         if (lane_pop[lane]) begin
@@ -173,6 +168,30 @@ module dru_output #(
           lane_count[lane] <= lane_count[lane] + 3'd1;
         end else if (!result_valid[lane] && lane_pop[lane]) begin
           lane_count[lane] <= lane_count[lane] - 3'd1;
+        end
+      end
+    end
+  end
+
+  // Result data of a lane, clocked in the two cycles of each result
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_result
+    dru_clock_gate u_result_gate (
+      .clk     (clk),
+      .enable  (res_valid[lane] | result_valid[lane] | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (lane_clk[lane])
+    );
+
+    always_ff @(posedge lane_clk[lane] or negedge rst_n) begin
+      if (!rst_n) begin
+        result_disp[lane] <= '0;
+        for (int entry = 0; entry < RESULTS; entry++) begin
+          lane_data[lane][entry] <= '0;
+        end
+      end else begin
+        result_disp[lane] <= res_disp[lane];
+        if (result_valid[lane]) begin
+          lane_data[lane][lane_wr_ptr[lane]] <= result_disp[lane];
         end
       end
     end
@@ -241,26 +260,20 @@ module dru_output #(
     .out_side  (convert_side)
   );
 
-  // Output FIFO storage clock
-  dru_clock_gate u_fifo_gate (
-    .clk     (clk),
-    .enable  (convert_valid),
-    .scan_en (scan_en),
-    .gclk    (fifo_gclk)
-  );
+  // Output FIFO storage, one clock gate an entry
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+    dru_clock_gate u_fifo_gate (
+      .clk     (clk),
+      .enable  ((convert_valid & (fifo_wr_ptr == 5'(entry))) | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (fifo_clk[entry])
+    );
 
-  // Output FIFO storage
-  always_ff @(posedge fifo_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+    always_ff @(posedge fifo_clk[entry] or negedge rst_n) begin
+      if (!rst_n)
         fifo_data[entry] <= '0;
-      end
-    end else begin
-      for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
-        if (fifo_wr_ptr == 5'(entry)) begin
-          fifo_data[entry] <= {convert_side, convert_depth};
-        end
-      end
+      else
+        fifo_data[entry] <= {convert_side, convert_depth};
     end
   end
 

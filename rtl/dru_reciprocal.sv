@@ -26,7 +26,8 @@ module dru_reciprocal #(
   localparam int REM_W   = DEN_W + 1;
   localparam int CMP_W   = HIGH_W > REM_W ? HIGH_W : REM_W;
 
-  logic              gclk;
+  logic              input_clk;
+  logic [STAGES:0]   stage_clk;
   logic [LATENCY-1:0] valid;
 
   logic [NUM_W-1:0]  num_q;
@@ -49,13 +50,22 @@ module dru_reciprocal #(
   logic [Q_W-1:0]    bits     [STAGES+1];
   logic [SIDE_W-1:0] side     [STAGES+1];
 
-  // Run the data registers only while a word is in flight
-  dru_clock_gate u_gate (
+  // Clock each register only in the cycle its word arrives
+  dru_clock_gate u_input_gate (
     .clk     (clk),
-    .enable  (in_valid | (|valid)),
+    .enable  (in_valid | ~rst_n),
     .scan_en (scan_en),
-    .gclk    (gclk)
+    .gclk    (input_clk)
   );
+
+  for (genvar stage = 0; stage <= STAGES; stage++) begin : g_stage_gate
+    dru_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (valid[stage] | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (stage_clk[stage])
+    );
+  end
 
   // Valid chain
   always_ff @(posedge clk or negedge rst_n) begin
@@ -67,7 +77,7 @@ module dru_reciprocal #(
   end
 
   // Input register
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       num_q  <= '0;
       den_q  <= '0;
@@ -98,7 +108,7 @@ module dru_reciprocal #(
   // Set up the divider so that zero and saturation fall out of the loop.
   // A divisor of 0 makes every quotient bit 1, and a cleared dividend
   // over a divisor of 1 makes every bit 0.
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       divisor[0]   <= '0;
       remainder[0] <= '0;
@@ -141,7 +151,7 @@ module dru_reciprocal #(
       end
     end
 
-    always_ff @(posedge gclk or negedge rst_n) begin
+    always_ff @(posedge stage_clk[stage] or negedge rst_n) begin
       if (!rst_n) begin
         divisor[stage]   <= '0;
         remainder[stage] <= '0;

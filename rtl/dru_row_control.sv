@@ -172,6 +172,7 @@ module dru_row_control #(
 
   logic [LANES-1:0] lane_pending;
   logic [2:0]       record_free;
+  logic             answer_clk;
 
   // Register the color pulses at the port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -212,8 +213,8 @@ module dru_row_control #(
   assign free_unsearched = oldest_stored && (oldest_drop || bank_older);
   assign zero_newer      = oldest_occupied ? (!oldest_drop && bank_newer) : writer_newer;
 
-  // The record fields follow send_candidate, which needs no credit, so they
-  // load in every cycle and only rec_push waits for the decision.
+  // The record fields follow send_candidate, which needs no credit, so only
+  // their clock gate and rec_push wait for the decision.
   assign send_candidate = oldest_stored && !oldest_drop && bank_equal && !head_zero;
 
   always_comb begin
@@ -533,23 +534,38 @@ module dru_row_control #(
     end
   end
 
-  // Rows to the lanes and records to the output stage
+  // Rows to the lanes and records to the output stage. The lanes and the
+  // output stage read the fields only with row_push or rec_push, so the
+  // fields are clocked only on an answer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_push     <= 1'b0;
+      row_push <= 1'b0;
+      rec_push <= 1'b0;
+    end else begin
+      row_push <= send_row;
+      rec_push <= answer;
+    end
+  end
+
+  dru_clock_gate u_answer_gate (
+    .clk     (clk),
+    .enable  (answer | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       row_bank     <= 1'b0;
       row_width_m1 <= '0;
       row_disp_min <= '0;
       row_disp_max <= '0;
       row_dir      <= 1'b0;
-      rec_push     <= 1'b0;
       rec_zero     <= 1'b0;
       rec_first    <= 1'b0;
       rec_width_m1 <= '0;
       rec_k        <= '0;
     end else begin
-      row_push     <= send_row;
-      rec_push     <= answer;
       row_bank     <= oldest;
       row_width_m1 <= bank_width_m1[oldest];
       row_disp_min <= bank_disp_min[oldest];

@@ -57,7 +57,10 @@ module dru_row_writer #(
 
   localparam int STORE_SLOTS = WORD_SLOTS - 1;
 
-  logic                fifo_clk;
+  logic [STORE_SLOTS-1:0] word_clk;
+  logic [DESC_SLOTS-1:0] desc_clk;
+  logic                row_clk;
+  logic                bus_clk;
 
   logic [14:0]         word_mem [STORE_SLOTS];
   logic [4:0]          word_wr;
@@ -112,29 +115,36 @@ module dru_row_writer #(
   assign store_pop  = head_free & (word_count != '0);
   assign store_push = conv_valid & ~(head_free & (word_count == '0));
 
-  // FIFO storage runs only when a word or a descriptor arrives, and in reset
-  dru_clock_gate u_fifo_gate (
-    .clk     (clk),
-    .enable  (store_push | desc_push | ~rst_n),
-    .scan_en (scan_en),
-    .gclk    (fifo_clk)
-  );
+  // FIFO storage, one clock gate a slot
+  for (genvar slot = 0; slot < STORE_SLOTS; slot++) begin : g_word
+    dru_clock_gate u_word_gate (
+      .clk     (clk),
+      .enable  ((store_push & (word_wr == 5'(slot))) | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (word_clk[slot])
+    );
 
-  always_ff @(posedge fifo_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int slot = 0; slot < STORE_SLOTS; slot++) begin
+    always_ff @(posedge word_clk[slot] or negedge rst_n) begin
+      if (!rst_n)
         word_mem[slot] <= '0;
-      end
-      for (int slot = 0; slot < DESC_SLOTS; slot++) begin
+      else
+        word_mem[slot] <= {conv_side, conv_disp};
+    end
+  end
+
+  for (genvar slot = 0; slot < DESC_SLOTS; slot++) begin : g_desc
+    dru_clock_gate u_desc_gate (
+      .clk     (clk),
+      .enable  ((desc_push & (desc_wr == 1'(slot))) | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (desc_clk[slot])
+    );
+
+    always_ff @(posedge desc_clk[slot] or negedge rst_n) begin
+      if (!rst_n)
         desc_mem[slot] <= '0;
-      end
-    end else begin
-      if (store_push) begin
-        word_mem[word_wr] <= {conv_side, conv_disp};
-      end
-      if (desc_push) begin
-        desc_mem[desc_wr] <= {desc_k, desc_disp_min, desc_disp_max, desc_width_m1, desc_dir};
-      end
+      else
+        desc_mem[slot] <= {desc_k, desc_disp_min, desc_disp_max, desc_width_m1, desc_dir};
     end
   end
 
@@ -297,8 +307,21 @@ module dru_row_writer #(
   // Row begin and the frame descriptor of the open row.
   // Row control copies the descriptor in the cycle after row_begin.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      row_begin <= 1'b0;
+    else
+      row_begin <= start_row;
+  end
+
+  dru_clock_gate u_row_gate (
+    .clk     (clk),
+    .enable  (start_row | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_begin          <= 1'b0;
       row_begin_bank     <= 1'b0;
       row_begin_frame    <= 1'b0;
       row_begin_pairing  <= 1'b0;
@@ -308,12 +331,9 @@ module dru_row_writer #(
       row_begin_width_m1 <= 10'd1023;
       row_begin_dir      <= 1'b0;
     end else begin
-      row_begin <= start_row;
-      if (start_row) begin
-        row_begin_bank    <= next_bank;
-        row_begin_frame   <= head_frame;
-        row_begin_pairing <= head_pairing;
-      end
+      row_begin_bank    <= next_bank;
+      row_begin_frame   <= head_frame;
+      row_begin_pairing <= head_pairing;
       if (desc_pop) begin
         {row_begin_k, row_begin_disp_min, row_begin_disp_max, row_begin_width_m1, row_begin_dir}
           <= desc_head;
@@ -321,16 +341,29 @@ module dru_row_writer #(
     end
   end
 
-  // Write bus, first hop
+  // Write bus, first hop. The lanes take address and data only with wr_en.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_en   <= 1'b0;
       wr_bank <= 1'b0;
-      wr_addr <= '0;
-      wr_data <= '0;
     end else begin
       wr_en   <= emit;
       wr_bank <= row_begin_bank;
+    end
+  end
+
+  dru_clock_gate u_bus_gate (
+    .clk     (clk),
+    .enable  (emit | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_addr <= '0;
+      wr_data <= '0;
+    end else begin
       wr_addr <= emit_addr;
       wr_data <= emit_data;
     end
