@@ -169,3 +169,20 @@ signoff:
 # Hand-off views and release tables
 include flow/handoff.mk
 include flow/release.mk
+
+# Load enable share of every register group in the bench's workload run, on
+# the RTL of GATING_BASE and on rtl/, for the specification's gating table
+GATING_BASE ?= 409fe30
+ENABLE_DIR  := $(CURDIR)/build/enable_activity
+
+.PHONY: enable-activity
+enable-activity:
+	rm -rf $(ENABLE_DIR)/base_rtl
+	mkdir -p $(ENABLE_DIR)/base_rtl
+	git archive $(GATING_BASE) rtl | tar -x -C $(ENABLE_DIR)/base_rtl
+	$(PYTHON) scripts/enable_activity.py measure --rtl $(ENABLE_DIR)/base_rtl/rtl \
+	  --label "commit $(GATING_BASE)" --out $(ENABLE_DIR)/before
+	$(PYTHON) scripts/enable_activity.py measure --rtl rtl \
+	  --label "commit $$(git log -1 --format=%h -- rtl)" --out $(ENABLE_DIR)/after
+	$(PYTHON) scripts/enable_activity.py table --before $(ENABLE_DIR)/before/groups.json \
+	  --after $(ENABLE_DIR)/after/groups.json --output doc/tables/enable_activity.inc
