@@ -333,10 +333,10 @@ macros' contents are not cleared and are never read before they are written.
 
 Full scan uses sg13g2_sdfrbp_1 in eight chains, balanced within one flop and
 ordered by placement. No chain ends on the first flop of the reset
-synchronizer. Clock gates are ``dru_clock_gate`` instances in the RTL, one
-for each unit with an idle state and one for each wide storage register, with
-the test enable on ``scan_en``. The macros are not in the chains, and their
-enables are held low while ``scan_en`` is high.
+synchronizer. The 133 clock gates are ``dru_clock_gate`` instances in the
+RTL (see "Clock gating"), each with its test enable on ``scan_en``, so
+synthesis and the flow infer none. The macros are not in the chains, and
+their enables are held low while ``scan_en`` is high.
 
 Floorplan
 ---------
@@ -388,6 +388,81 @@ before wires in the lane's own synthesis, and the macro's address setup is
 negative. The macros' hold times (up to 1.4 ns) need delay on short paths
 into their pins. That delay goes on side branches, such as the seed start
 registers, and never on the recurrence's shared segment.
+
+Clock gating
+~~~~~~~~~~~~
+
+A register that loads in few cycles sits behind a ``dru_clock_gate`` whose
+enable is the register's own load condition, so the registers see exactly
+the edges that change them. Every gate is open while ``rst_n`` is asserted
+(``enable`` ORed with ``~rst_n``), because a simulation that starts in
+reset never sees a falling reset at the flops. The gates are fed from
+``clk_core`` directly and never from another gate, so the tree has one gate
+level.
+
+These registers stay on ``clk_core`` without a gate:
+
+* the row banks' clock pins (``A_CLK``) and the lanes' read-data registers
+  (``bank0_data``, ``bank1_data``), because the recurrence's first cycle has
+  0.676 ns of slack at the slow corner (run r19),
+* every register on a port path: the depth port registers and
+  ``s_depth_tready`` in ``dru_config``, the color pulse registers in
+  ``dru_row_control``, and the skid buffer with the ``m_isp_`` outputs in
+  ``dru_output``, because the port skew (0.242 ns of the 0.5 ns budget) and
+  the fast-corner hold slack (+0.052 ns) of run r19 leave no room for a
+  gated branch,
+* counters, pointers, valid bits and state, which change in most cycles or
+  are too small to pay for a gate.
+
+=================== ========================================= ===================== ==========================================
+Unit                Gate                                      Enable                Registers
+=================== ========================================= ===================== ==========================================
+``dru_config``      ``u_config_gate``                         configuration or      shadow set, active K, descriptor
+                                                              frame word in the
+                                                              port register
+\                   ``u_conv_gate``                           ``pass``              converter operands
+``dru_reciprocal``  ``u_input_gate``                          ``in_valid``          input register
+\                   ``g_stage_gate[s].u_gate``, one a stage   ``valid[s]``          set-up stage (s = 0) and quotient stage s
+``dru_row_writer``  ``g_word[n].u_word_gate``, 19             push into slot n      word FIFO storage slot n
+\                   ``g_desc[n].u_desc_gate``, 2              push into slot n      descriptor FIFO slot n
+\                   ``u_row_gate``                            ``start_row``         row begin fields and open row descriptor
+\                   ``u_bus_gate``                            ``emit``              ``wr_addr``, ``wr_data``
+``dru_row_control`` ``u_bank_gate``                           ``row_begin``         bank descriptors
+\                   ``u_answer_gate``                         ``answer``            ``row_`` and ``rec_`` fields
+``dru_lane``        ``u_gate``                                lane not idle, or a   slot counter, evaluation context and
+                                                              row held              search state below
+\                   ``u_write_gate``                          ``wr_en``             ``write_addr``, ``write_data``
+\                   ``u_context_gate``                        slot 11               head and tail contexts
+\                   ``u_start_gate``                          slots 7, 8 and 9      start operands
+\                   ``u_min_hold_gate``                       slots 2, 6 and 8      ``min_hold``
+\                   ``u_max_hold_gate``                       slots 4 and 9         ``max_hold``
+\                   ``u_prev_start_gate``                     slot 10               ``prev_start``
+\                   ``u_min_gate``, ``u_max_gate``,           seed evaluated and    seed candidates (``_conv``, ``_value``)
+                    ``u_prev_gate``                           not yet converged
+\                   ``u_best_gate``                           slots 1 and 9         ``best_conv``, ``best_value``
+\                   ``u_held_gate``                           ``row_push``          next-row register except ``row_held``
+``dru_output``      ``u_record_gate``                         ``rec_push``          row records
+\                   ``g_result[l].u_result_gate``, 4          lane l's ``res_valid``   ``result_disp``, result FIFO of lane l
+                                                              or ``result_valid``
+\                   ``g_fifo[n].u_fifo_gate``, 21             ``convert_valid``     output FIFO entry n
+                                                              into entry n
+=================== ========================================= ===================== ==========================================
+
+The lane gates other than ``u_gate`` open only within the lane gate's own
+enable, so they never clock a register of an idle lane. Two instances of
+``dru_reciprocal`` (12 and 16 quotient stages) give 14 and 18 gates, the
+four lanes 12 each, which with the other units makes 133.
+
+The table below gives, for each register group, the share of cycles in
+which it loads (its enable is active and its clock runs) and the share in
+which its clock runs, on the RTL before and after the gating. A group holds
+a register of every lane, stage or entry. ``make enable-activity`` writes it:
+it reads the RTL into Yosys with ``proc`` and ``opt_dff``, so that every
+flop's load condition is an explicit enable pin, runs the bench's
+``workload`` case on that netlist with Verilator, and counts each enable and
+gate in the dump of the cycles out of reset.
+
+.. include:: tables/enable_activity.inc
 
 Transitions
 -----------
