@@ -334,8 +334,8 @@ macros' contents are not cleared and are never read before they are written.
 Full scan uses sg13g2_sdfrbp_1 in eight chains, balanced within one flop and
 ordered by placement. No chain ends on the first flop of the reset
 synchronizer. The 133 clock gates are ``dru_clock_gate`` instances in the
-RTL (see "Clock gating"), each with its test enable on ``scan_en``, so
-synthesis and the flow infer none. The macros are not in the chains, and
+RTL (see "Clock gating"), each with its test enable on ``scan_en``.
+Synthesis infers none. The macros are not in the chains, and
 their enables are held low while ``scan_en`` is high.
 
 Floorplan
@@ -393,8 +393,8 @@ Clock gating
 ~~~~~~~~~~~~
 
 A register that loads in few cycles sits behind a ``dru_clock_gate`` whose
-enable is the register's own load condition, so the registers see exactly
-the edges that change them. Every gate is open while ``rst_n`` is asserted
+enable is the register's load condition, or the union of the conditions of
+the registers behind it, so no register misses an edge on which it loads. Every gate is open while ``rst_n`` is asserted
 (``enable`` ORed with ``~rst_n``), because a simulation that starts in
 reset never sees a falling reset at the flops. The gates are fed from
 ``clk_core`` directly and never from another gate, so the tree has one gate
@@ -442,8 +442,9 @@ Unit                Gate                                      Enable            
 \                   ``u_best_gate``                           slots 1 and 9         ``best_conv``, ``best_value``
 \                   ``u_held_gate``                           ``row_push``          next-row register except ``row_held``
 ``dru_output``      ``u_record_gate``                         ``rec_push``          row records
-\                   ``g_result[l].u_result_gate``, 4          lane l's ``res_valid``   ``result_disp``, result FIFO of lane l
-                                                              or ``result_valid``
+\                   ``g_result[l].u_result_gate``, 4          ``res_valid`` or      ``result_disp``, result FIFO of lane l
+                                                              ``result_valid`` of
+                                                              lane l
 \                   ``g_fifo[n].u_fifo_gate``, 21             ``convert_valid``     output FIFO entry n
                                                               into entry n
 =================== ========================================= ===================== ==========================================

@@ -140,8 +140,9 @@ def read_flops(netlist, top):
             entry = pick_name(names.get(bit, []), hint)
             if entry is None:
                 raise Bad(f"flop {name} drives a bit with no register name")
-            flops.append({"register": entry[0], "gate": gate, "enable": enable})
-    return module, names, flops
+            flops.append({"register": entry[0], "gate": gate, "enable": enable,
+                          "reset": connections.get("ARST", [None])[0]})
+    return names, flops
 
 
 def group_of(register):
@@ -155,7 +156,7 @@ def group_of(register):
 
 # Probe and bench
 
-def write_probe(out, module, names, flops, design):
+def write_probe(out, names, flops, design):
     probes = {}
 
     def probe(bit, what):
@@ -170,16 +171,11 @@ def write_probe(out, module, names, flops, design):
             probes[bit] = (len(probes), reference(entry))
         return probes[bit][0]
 
-    reset = module["ports"].get(design["reset"]["port"])
-    if reset is None:
-        raise Bad(f"netlist has no reset port {design['reset']['port']}")
-    reset_bit = None
-    for name, net in module["netnames"].items():
-        if name == "rst_sync_n":
-            reset_bit = net["bits"][0]
-    if reset_bit is None:
-        raise Bad("netlist has no rst_sync_n net")
-    reset_index = probe(reset_bit, "rst_sync_n")
+    # Count the cycles out of reset, as the synchronized reset of most flops says
+    resets = collections.Counter(flop["reset"] for flop in flops if flop["reset"] is not None)
+    if not resets:
+        raise Bad("no flop has an asynchronous reset")
+    reset_index = probe(resets.most_common(1)[0][0], "the flops' reset")
     pairs = []
     for flop in flops:
         gate = probe(flop["gate"][1], f"gate {flop['gate'][0]}") if flop["gate"] else "1"
@@ -347,15 +343,11 @@ def measure(args):
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
     vcd = os.path.abspath(args.vcd) if args.vcd else os.path.join(out, "workload.vcd")
-    if not args.vcd:
-        say(f"writing the netlist of {args.rtl} with explicit enables")
-        write_netlist(os.path.abspath(args.rtl), out, design)
-    netlist_path = os.path.join(out, "netlist.json")
-    if not os.path.isfile(netlist_path):
-        raise Bad(f"missing netlist {netlist_path}")
-    module, names, flops = read_flops(json.load(open(netlist_path)), design["top"])
+    say(f"writing the netlist of {args.rtl} with explicit enables")
+    write_netlist(os.path.abspath(args.rtl), out, design)
+    names, flops = read_flops(json.load(open(os.path.join(out, "netlist.json"))), design["top"])
     say(f"{len(flops)} flops, {len(set(flop['gate'] for flop in flops if flop['gate']))} clock gates")
-    probe = write_probe(out, module, names, flops, design)
+    probe = write_probe(out, names, flops, design)
     if not args.vcd:
         say(f"simulating the workload run with {probe['width']} probes")
         simulate(out, design, vcd)

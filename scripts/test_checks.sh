@@ -60,6 +60,40 @@ expect_fail recurrence_unclocked "LANE 0 no path" \
   env RESULTS_DIR="$RESULTS" SRAM_VIEWS=build/views SDC=/dev/null \
   openroad -no_init -no_splash -exit -threads 4 scripts/recurrence_slack.tcl
 
+# Enable activity: no dump of the workload run
+expect_fail enable_missing_vcd "ERROR: missing VCD" \
+  python3 scripts/enable_activity.py measure --out "$SCRATCH/enable" --vcd "$SCRATCH/nowhere.vcd"
+
+# Enable activity: a line in the dump that is no VCD
+cat >"$SCRATCH/enable_bad.vcd" <<'VCD'
+$timescale 1ps $end
+$scope module enable_activity_top $end
+$var wire 1 ! clk $end
+$var wire 4 " sample [3:0] $end
+$upscope $end
+$enddefinitions $end
+#0
+0!
+b1 "
+#3760
+1!
+no value change here
+VCD
+expect_fail enable_unparsed "unparsed line" \
+  python3 scripts/enable_activity.py measure --out "$SCRATCH/enable" --vcd "$SCRATCH/enable_bad.vcd"
+
+# Enable activity: a register group that the other measurement lacks
+for side in before after; do
+  python3 -c 'import json, sys
+group = {"before": "u_config.k_low", "after": "u_config.k_lost"}[sys.argv[1]]
+json.dump({"rtl": sys.argv[1], "cycles": 1, "flops": 1, "gates": 0, "gates_open": 0, "groups": [
+    {"group": group, "unit": "u_config", "register": group.split(".")[1], "flops": 1, "gated": 0,
+     "clock_share": 1, "load_share": 1, "gates": []}]}, open(sys.argv[2], "w"))' "$side" "$SCRATCH/enable_$side.json"
+done
+expect_fail enable_unknown_group "unknown group" \
+  python3 scripts/enable_activity.py table --before "$SCRATCH/enable_before.json" \
+  --after "$SCRATCH/enable_after.json" --output "$SCRATCH/enable_table.inc"
+
 if ((misses)); then
   echo "TEST FAIL: $misses check(s) passed a bad input"
   exit 1
