@@ -455,8 +455,9 @@ enable, so they never clock a register of an idle lane. Two instances of
 four lanes 12 each, which with the other units makes 133.
 
 The table below gives, for each register group, the share of cycles in
-which it loads (its enable is active and its clock runs) and the share in
-which its clock runs, on the RTL before and after the gating. A group holds
+which it loads (its enable is active and its clock runs) and, on the RTL
+before and after the gating, whether its clock is gated and the share of
+cycles in which it runs. A group holds
 a register of every lane, stage or entry. ``make enable-activity`` writes it:
 it reads the RTL into Yosys with ``proc`` and ``opt_dff``, so that every
 flop's load condition is an explicit enable pin, runs the bench's

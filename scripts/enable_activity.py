@@ -407,6 +407,14 @@ def share(value):
     return f"{100 * value:.1f}%"
 
 
+def clock(gated, flops, value):
+    if gated == 0:
+        return "ungated"
+    if gated == flops:
+        return f"gated, {share(value)}"
+    return f"{gated} gated, {share(value)}"
+
+
 def table(args):
     before_report, before = load(args.before)
     after_report, after = load(args.after)
@@ -415,7 +423,7 @@ def table(args):
     for key in sorted(set(after) - set(before)):
         raise Bad(f"unknown group {key} in {args.after}: the measurement before has no such register")
     rows = []
-    small = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    small = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0, 0])
     saving = 0.0
     for key, entry in sorted(after.items(), key=lambda item: (item[1]["unit"], -item[1]["flops"], item[0])):
         old = before[key]
@@ -428,12 +436,16 @@ def table(args):
             bucket[1] += entry["flops"] * old["clock_share"]
             bucket[2] += entry["flops"] * entry["clock_share"]
             bucket[3] += entry["flops"] * entry["load_share"]
+            bucket[4] += old["gated"]
+            bucket[5] += entry["gated"]
             continue
         rows.append([f"``{entry['unit']}``", f"``{entry['register']}``", str(entry["flops"]),
-                     share(entry["load_share"]), share(old["clock_share"]), share(entry["clock_share"])])
-    for unit, (flops_count, old_clock, new_clock, load_sum, _) in sorted(small.items()):
+                     share(entry["load_share"]), clock(old["gated"], old["flops"], old["clock_share"]),
+                     clock(entry["gated"], entry["flops"], entry["clock_share"])])
+    for unit, (flops_count, old_clock, new_clock, load_sum, old_gated, new_gated) in sorted(small.items()):
         rows.append([f"``{unit}``", f"others under {args.min_flops} flops", str(flops_count),
-                     share(load_sum / flops_count), share(old_clock / flops_count), share(new_clock / flops_count)])
+                     share(load_sum / flops_count), clock(old_gated, flops_count, old_clock / flops_count),
+                     clock(new_gated, flops_count, new_clock / flops_count)])
     rows.sort(key=lambda row: row[0])
     header = ["Unit", "Register", "Flops", "Loads", "Clock before", "Clock after"]
     with open(args.output, "w") as handle:
