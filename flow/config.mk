@@ -87,7 +87,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Give the write bus one repeater for each bit and lane row in the column
 # channel before the resizer buffers the rest
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/write_bus_tree.tcl
-export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/post_place.tcl
+
+# Place the spare groups for metal-only changes once the chains are stitched
+# and the resizer is done, so that neither takes them, and let detailed
+# placement legalize around them
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/spare_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 
 #-------------------------------------------------------------------------------
 # Clock tree
