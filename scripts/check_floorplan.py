@@ -30,6 +30,9 @@ SIDES = [
 FLOP = re.compile(r"^sg13g2_s?df")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 LANE_BANK = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane.*u_bank(\d)\.u_macro$")
+SPARE = re.compile(r"^spare_(g\d+)_([a-z0-9]+)_\d+$")
+SPARE_SHARE = (0.8, 1.2)
+TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
 
 failures = []
 
@@ -295,7 +298,9 @@ def check_scan(block):
         print(f"      {inst.getName()} is {inst.getMaster().getName()}")
     item(flops and not plain, f"all {len(flops)} flops are {SCAN_FLOP} ({len(plain)} not)")
 
-    scan = {inst.getName(): inst for inst in flops if inst.getMaster().findMTerm("SCD") is not None}
+    all_scan = {inst.getName(): inst for inst in flops if inst.getMaster().findMTerm("SCD") is not None}
+    spare_flops = {name for name in all_scan if SPARE.match(name)}
+    scan = {name: inst for name, inst in all_scan.items() if name not in spare_flops}
     enable_open = [name for name, inst in scan.items()
                    if source_port(inst.findITerm("SCE").getNet()) != "scan_en"]
     item(scan and not enable_open, f"every scan flop's SCE comes from scan_en ({len(enable_open)} not)")
@@ -322,7 +327,7 @@ def check_scan(block):
         end = None
         while True:
             pins, ports = sinks(net)
-            shift = [pin for pin in pins if pin.getMTerm().getName() == "SCD" and pin.getInst().getName() in scan]
+            shift = [pin for pin in pins if pin.getMTerm().getName() == "SCD" and pin.getInst().getName() in all_scan]
             if not shift:
                 end = ports
                 break
@@ -330,6 +335,8 @@ def check_scan(block):
                 end = []
                 break
             inst = shift[0].getInst()
+            if inst.getName() in spare_flops:
+                item(False, f"chain {k}: reaches spare flop {inst.getName()}")
             if inst.getName() in visited:
                 end = []
                 break
@@ -345,7 +352,63 @@ def check_scan(block):
         lengths.append(len(chain))
     if lengths:
         item(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)}..{max(lengths)})")
-    item(len(visited) == len(scan), f"every scan flop in exactly one chain ({len(visited)} of {len(scan)})")
+    chained = visited - spare_flops
+    item(len(chained) == len(scan), f"every scan flop in exactly one chain ({len(chained)} of {len(scan)})")
+    item(not visited & spare_flops,
+         f"{len(spare_flops)} spare flops outside the chains ({len(visited & spare_flops)} in a chain)")
+
+
+def tie_kind(net):
+    """lo or hi for a net driven by a tie cell, else None."""
+    if net is None:
+        return None
+    for iterm in net.getITerms():
+        match = TIE.match(iterm.getInst().getMaster().getName())
+        if match and iterm.isOutputSignal():
+            return match.group(1)
+    return None
+
+
+def check_spares(block):
+    print("-- spare cells", flush=True)
+    kinds = {}
+    spares = []
+    others = 0
+    for inst in block.getInsts():
+        match = SPARE.match(inst.getName())
+        if match:
+            spares.append(inst)
+            kinds[match.group(2)] = kinds.get(match.group(2), 0) + 1
+        elif not inst.getMaster().isBlock() and inst.getMaster().getType().startswith("CORE"):
+            others += 1
+    share = 100.0 * len(spares) / others if others else 0.0
+    print("      " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())), flush=True)
+    item(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+         f"{len(spares)} spare cells, {share:.2f}% of the {others} other cells, "
+         f"within {SPARE_SHARE[0]:g}..{SPARE_SHARE[1]:g}%")
+
+    loose, touchable, stuck, open_inputs = [], [], [], []
+    for inst in spares:
+        name = inst.getName()
+        flop = inst.getMaster().getName() == SCAN_FLOP
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+            loose.append(name)
+        if flop and inst.isDoNotTouch():
+            stuck.append(name)
+        if not flop and not inst.isDoNotTouch():
+            touchable.append(name)
+        for iterm in inst.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            wanted = "hi" if iterm.getMTerm().getName() == "RESET_B" else "lo"
+            if tie_kind(iterm.getNet()) != wanted:
+                open_inputs.append(f"{name}/{iterm.getMTerm().getName()} not tied {wanted}")
+    for text in (loose + touchable + stuck + open_inputs)[:5]:
+        print(f"      {text}")
+    item(spares and not loose, f"every spare cell is fixed ({len(loose)} not)")
+    item(spares and not touchable, f"every spare gate and tie cell is dont_touch ({len(touchable)} not)")
+    item(not stuck, f"no spare flop is dont_touch ({len(stuck)} are)")
+    item(spares and not open_inputs, f"every spare input is on a tie net ({len(open_inputs)} not)")
 
 
 def main():
@@ -366,6 +429,7 @@ def main():
     check_pins(placed)
     check_layers(placed)
     check_scan(placed)
+    check_spares(placed)
 
     if failures:
         print(f"FLOORPLAN CHECK FAIL: {len(failures)} item(s)")

@@ -19,14 +19,21 @@ set chain_count 8
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp} $::env(SCAN_NETLIST)
 puts "Wrote $::env(SCAN_NETLIST)"
 
-# Collect the scan flops
+# Collect the scan flops, leaving out the spare ones, which stay off the chains
 set scan_flops [dict create]
+set spare_flops [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_sdfrbp_1"} {
+  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} {
+    continue
+  }
+  if {[string match spare_g*_flop_* [$inst getName]]} {
+    dict set spare_flops [$inst getName] 1
+  } else {
     dict set scan_flops [$inst getName] 0
   }
 }
 puts "Scan flops in the database: [dict size $scan_flops]"
+puts "Spare flops outside the chains: [dict size $spare_flops]"
 
 # Return the scan data pins and scan outputs fed by a net, looking through buffers
 # that repair may have put on a chain link
@@ -81,6 +88,11 @@ for {set k 0} {$k < $chain_count} {incr k} {
     if {[llength $flops] == 1 && ![llength $ports]} {
       set inst [lindex $flops 0 1]
       set name [$inst getName]
+      if {[dict exists $spare_flops $name]} {
+        puts "ERROR: chain $k reaches spare flop $name"
+        set failed 1
+        break
+      }
       if {[dict get $scan_flops $name]} {
         puts "ERROR: chain $k enters $name a second time"
         set failed 1

@@ -57,7 +57,7 @@ fi
 SCAN_DB=$database SCAN_NETLIST=$written SCAN_CHAINS=$out/chains.txt \
   timeout 300 openroad -no_init -no_splash -exit -threads 1 scripts/scan_chains.tcl \
   > "$out/chains.log" 2>&1 || { cat "$out/chains.log"; fail "chain trace in the database failed"; }
-grep -E '^(Scan flops|Chain)' "$out/chains.log"
+grep -E '^(Scan flops|Spare flops|Chain)' "$out/chains.log"
 [ "$(wc -l < "$out/chains.txt")" -eq 8 ] || fail "expected 8 chains in $out/chains.txt"
 
 # Model the cells from the typical Liberty

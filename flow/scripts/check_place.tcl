@@ -49,7 +49,31 @@ report_item [expr {![llength $::sdc_misses]}] "every SDC query matches ([llength
 # Timing checks: unconstrained endpoints, unclocked or multiply clocked
 # registers, missing output delays, loops
 estimate_parasitics -placement
-set timing_errors [sta::check_timing_cmd 0 1 1 1 1 1 1]
+set timing_errors {}
+set spare_clocks 0
+foreach error [sta::check_timing_cmd 0 1 1 1 1 1 1] {
+  # Take the spare flops off the unclocked list. Their clock pins sit on tie
+  # cells, so they are expected to carry no clock.
+  if {[string match "*unclocked register*" [lindex $error 0]]} {
+    set others {}
+    foreach pin [lrange $error 1 end] {
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm ne "NULL" && [string match spare_g*_flop_* [[$iterm getInst] getName]]
+          && [[$iterm getMTerm] getName] eq "CLK" && [$iterm getNet] ne "NULL"
+          && [string match spare_g*_tielo_* [[$iterm getNet] getName]]} {
+        incr spare_clocks
+      } else {
+        lappend others $pin
+      }
+    }
+    if {![llength $others]} {
+      continue
+    }
+    set error [concat [list [lindex $error 0]] $others]
+  }
+  lappend timing_errors $error
+}
+puts "  spare flops with a tied clock pin: $spare_clocks"
 foreach error $timing_errors {
   puts "  [lindex $error 0]"
   foreach object [lrange $error 1 10] {
