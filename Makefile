@@ -129,6 +129,19 @@ SCAN_DB ?= $(RESULTS)/3_place.odb
 scan-flush:
 	scripts/scan_flush.sh $(SCAN_DB)
 
+# Spare cells: the table for the integration notes, and the free spares of a
+# kind nearest a point in um (make nearest-spare KIND=nand2 X=400 Y=700)
+.PHONY: spare-table nearest-spare
+SPARE_DB ?= $(RESULTS)/3_place.odb
+COUNT    ?= 5
+
+spare-table:
+	$(PYTHON) scripts/spare_table.py $(SPARE_DB) doc/tables/spares.inc
+
+nearest-spare:
+	SPARE_DB=$(SPARE_DB) SPARE_KIND=$(KIND) SPARE_X=$(X) SPARE_Y=$(Y) SPARE_COUNT=$(COUNT) \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/nearest_spare.tcl
+
 # Check the control outputs for X after a minimum reset
 reset-xcheck:
 	scripts/reset_xcheck.sh
