@@ -60,7 +60,7 @@ foreach error [sta::check_timing_cmd 0 1 1 1 1 1 1] {
       set iterm [[ord::get_db_block] findITerm $pin]
       if {$iterm ne "NULL" && [string match spare_g*_flop_* [[$iterm getInst] getName]]
           && [[$iterm getMTerm] getName] eq "CLK" && [$iterm getNet] ne "NULL"
-          && [string match spare_g*_tielo_* [[$iterm getNet] getName]]} {
+          && [string match spare_g*_low_* [[$iterm getNet] getName]]} {
         incr spare_clocks
       } else {
         lappend others $pin

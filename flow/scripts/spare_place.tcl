@@ -134,7 +134,9 @@ foreach region $regions {
       }
     }
 
-    # Tie the inputs, with at most tie_fanout pins on each tie cell
+    # Tie the inputs, with at most tie_fanout pins on each tie cell. The tie
+    # nets are named apart from their cells, because Yosys and Verilator reject
+    # a netlist in which a net and an instance share a name.
     set lows {}
     set highs {}
     foreach {inst kind} $members {
@@ -149,11 +151,12 @@ foreach region $regions {
         }
       }
     }
-    foreach {kind master_name port pins} [list tielo sg13g2_tielo L_LO $lows tiehi sg13g2_tiehi L_HI $highs] {
+    foreach {kind master_name port level pins} \
+        [list tielo sg13g2_tielo L_LO low $lows tiehi sg13g2_tiehi L_HI high $highs] {
       set master [$db findMaster $master_name]
       for {set n 0} {$n * $tie_fanout < [llength $pins]} {incr n} {
         set tie [odb::dbInst_create $block $master spare_${group}_${kind}_$n]
-        set net [odb::dbNet_create $block spare_${group}_${kind}_$n]
+        set net [odb::dbNet_create $block spare_${group}_${level}_$n]
         [$tie findITerm $port] connect $net
         foreach iterm [lrange $pins [expr {$n * $tie_fanout}] [expr {($n + 1) * $tie_fanout - 1}]] {
           $iterm connect $net
