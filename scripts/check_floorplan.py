@@ -336,7 +336,7 @@ def check_scan(block):
                 break
             inst = shift[0].getInst()
             if inst.getName() in spare_flops:
-                item(False, f"chain {k}: reaches spare flop {inst.getName()}")
+                item(False, f"chain {k} reaches spare flop {inst.getName()}")
             if inst.getName() in visited:
                 end = []
                 break

@@ -60,6 +60,67 @@ expect_fail recurrence_unclocked "LANE 0 no path" \
   env RESULTS_DIR="$RESULTS" SRAM_VIEWS=build/views SDC=/dev/null \
   openroad -no_init -no_splash -exit -threads 4 scripts/recurrence_slack.tcl
 
+# Spare cells: one bad copy of the placed database for each case
+cat >"$SCRATCH/spares.py" <<'PYTHON'
+import sys
+import odb
+case, source, target = sys.argv[1:4]
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+spare = block.findInst("spare_g00_flop_0")
+if case == "chain":
+    # Put the spare flop into a chain, ahead of a flop fed straight from another
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != "sg13g2_sdfrbp_1" or inst.getName().startswith("spare_"):
+            continue
+        shift = inst.findITerm("SCD")
+        net = shift.getNet()
+        drivers = [pin for pin in net.getITerms() if pin.isOutputSignal()]
+        if drivers and drivers[0].getInst().getMaster().getName() == "sg13g2_sdfrbp_1":
+            break
+    link = odb.dbNet.create(block, "spare_chain_link")
+    shift.connect(link)
+    spare.findITerm("SCD").connect(net)
+    spare.findITerm("Q").connect(link)
+    print(f"spare flop put ahead of {inst.getName()}")
+elif case == "unclocked":
+    spare.findITerm("CLK").disconnect()
+elif case == "used":
+    signal = odb.dbNet.create(block, "eco_signal")
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_") and "_nand2_" in inst.getName():
+            inst.setDoNotTouch(False)
+            inst.findITerm("A").connect(signal)
+odb.write_db(db, target)
+PYTHON
+for case in chain unclocked used; do
+  mkdir -p "$SCRATCH/spare_$case"
+  openroad -no_splash -python -exit "$SCRATCH/spares.py" $case "$RESULTS/3_place.odb" \
+    "$SCRATCH/spare_$case/3_place.odb" >"$SCRATCH/spare_$case.log" 2>&1
+done
+
+# Floorplan check and chain trace: a spare flop in a chain
+expect_fail floorplan_spare_chain "FAIL  36 spare flops outside the chains (1 in a chain)" \
+  python3 scripts/check_floorplan.py --results "$RESULTS" --config flow/config.mk \
+  --placed-db "$SCRATCH/spare_chain/3_place.odb"
+expect_fail scan_flush_spare_chain "reaches spare flop spare_g00_flop_0" \
+  scripts/scan_flush.sh "$SCRATCH/spare_chain/3_place.odb"
+
+# Placement check: a spare flop whose clock pin is open, not tied
+expect_fail place_spare_unclocked "FAIL  check_setup is clean" \
+  env RESULTS_DIR="$SCRATCH/spare_unclocked" NAMPULA_SDC=constraints/nampula_dru.flow.sdc \
+  SRAM_VIEWS=build/views openroad -no_init -no_splash -exit -threads 4 flow/scripts/check_place.tcl
+
+# Nearest spare: every NAND2 taken by a change
+expect_fail nearest_spare_used "ERROR: every spare nand2 cell is in use" \
+  env SPARE_DB="$SCRATCH/spare_used/3_place.odb" SPARE_KIND=nand2 SPARE_X=400 SPARE_Y=700 \
+  openroad -no_init -no_splash -exit -threads 1 scripts/nearest_spare.tcl
+
+# Spare table: a database from before the spares
+expect_fail spare_table_none "ERROR: no spare cells" \
+  python3 scripts/spare_table.py "$RESULTS/2_floorplan.odb" "$SCRATCH/spares.inc"
+
 if ((misses)); then
   echo "TEST FAIL: $misses check(s) passed a bad input"
   exit 1
