@@ -175,8 +175,9 @@ only while ``clk_core`` is stopped.
 Scan test
 ---------
 
-Every flop is an sg13g2_sdfrbp_1 on one of eight chains, each running from
-``scan_in[k]`` to ``scan_out[k]``.
+Every flop is an sg13g2_sdfrbp_1, and every flop but the spare ones (see
+"Spare cells") is on one of eight chains, each running from ``scan_in[k]`` to
+``scan_out[k]``.
 
 .. include:: tables/scan.inc
 
@@ -186,6 +187,36 @@ for the capture cycles. The clock gates take ``scan_en`` as their test
 enable, so every register is clocked while you shift. The SRAM macros are not
 on the chains, and their enables are held low while ``scan_en`` is high.
 Every chain of the run r19 netlist shifts clean in simulation.
+
+Spare cells
+-----------
+
+The block carries spare cells for a metal-only fix: 18 groups of 18 cells,
+three groups in each lane channel, three in the north strip and three in the
+east strip. Each group holds three NAND2, three NOR2 and three inverters, two
+MUX2 and two scan flops (sg13g2_sdfrbp_1), with four tie-low cells and one
+tie-high cell that hold every input. Gate inputs, and the flops' ``D``,
+``SCD``, ``SCE`` and ``CLK``, are tied low, and the flops' ``RESET_B`` is tied
+high. The cells are named ``spare_<group>_<kind>_<n>`` (for example
+``spare_g04_mux2_1``), they are fixed at placement and they are on no scan
+chain. Their outputs are left open.
+
+.. include:: tables/spares.inc
+
+For a metal-only change, you take the cells you need from the groups nearest
+the logic to be changed, move their inputs from the tie nets onto the new
+signals and connect their outputs, all on the metal and via layers, so the
+base layers stay as they are. ``make nearest-spare KIND=nand2 X=400 Y=700``
+lists the free spares of a kind nearest a point in um (``COUNT`` of them,
+5 by default), where free means that every input is still on a tie net.
+The kinds are ``nand2``, ``nor2``, ``inv``, ``mux2``, ``flop``, ``tielo``
+and ``tiehi``. The spare gates and tie cells are marked dont_touch in the database, so
+clear that mark on the cells you take before you connect them. The spare
+flops are not marked, because the clock tree builder stops on a dont_touch
+register. A spare flop that you use must be connected to a leaf of the clock
+tree and to the reset net, and then timed like any other register.
+Check the changed block with sign-off's ``frozen`` check, keeping
+``base_layers``, so that a change to the base layers is caught.
 
 Recurrence margin
 -----------------

@@ -370,6 +370,11 @@ macro halo                          20 um, no standard cell inside it
 The clock, reset and test pins are on the south edge. Pins use Metal2 and
 Metal3.
 
+About 1% of the placed cells are spares for metal-only changes: 18 fixed
+groups of 18 cells, three in each lane channel, three in the north strip and
+three in the east strip, with every input on a tie cell and no flop on a
+scan chain.
+
 Clocking
 --------
 

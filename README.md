@@ -184,6 +184,7 @@ and Python 3.
 | `make scan-flush`, `make reset-xcheck` | the scan shift through every chain of a database's netlist, and the four-state reset check of the RTL |
 | `make check-floorplan`, `make recurrence` | the floorplan and scan check, and the per-lane slack of the recurrence on the placed block |
 | `make recurrence-routed`, `make clock-report` | the per-lane recurrence slack and the clock arrival at the recurrence and port registers, on the routed block with sign-off's SPEF |
+| `make spare-table`, `make nearest-spare KIND=nand2 X=400 Y=700` | the spare cell table of `doc/integration.rst` from the placed database (`SPARE_DB` to choose another), and the free spare cells of a kind nearest a point in um (`COUNT` of them) |
 | `make picture` | the layout picture above |
 | `make power-sources` | the sign-off feed points from the floorplan's grid (`signoff/nampula_dru.power.toml`) |
 | `make liberty-arcs`, `make recurrence-table`, `make integration-tables` | with `RELEASE_RUN` set: the Liberty arc table, the recurrence table and the per-run tables of `doc/integration.rst` |
