@@ -8,7 +8,7 @@ SIGNOFF_DIR ?= $(patsubst %/,%,$(dir $(SPEF_DIR)))
 DOC_TABLES  ?= $(CURDIR)/doc/tables
 release_run  = $(or $(RELEASE_RUN),$(error set RELEASE_RUN to the run the tables come from, such as r14))
 
-.PHONY: liberty-arcs recurrence-table integration-tables
+.PHONY: liberty-arcs recurrence-table integration-tables bank-power
 
 # Compare the hand-off Liberty arcs with the block's own timing
 liberty-arcs: $(HANDOFF_LIBERTY) $(HANDOFF_WORK)/nampula_dru.model.sdc
@@ -35,3 +35,11 @@ integration-tables: liberty-arcs $(RELEASE_OUT)/chains.txt $(HANDOFF)/nampula_dr
 	$(PYTHON) scripts/integration_tables.py --handoff $(HANDOFF) --report $(SIGNOFF_DIR)/report.json \
 	  --chains $(RELEASE_OUT)/chains.txt \
 	  --liberty-arcs $(RELEASE_OUT)/liberty_arcs.rst --run $(release_run) --out $(DOC_TABLES)
+
+# Estimate the row banks' power from their read and write counts, beside
+# sign-off's figure for each bank
+bank-power:
+	mkdir -p $(RELEASE_OUT)
+	set -o pipefail; $(PYTHON) scripts/bank_power.py --liberty $(KIT_LIB)/$(SRAM)_typ_1p20V_25C.lib \
+	  --activity $(SIGNOFF_DIR)/activity/activity.tcl --instances $(SIGNOFF_DIR)/power/instances.tsv \
+	  --run $(release_run) --out $(DOC_TABLES)/bank_power.inc | tee $(RELEASE_OUT)/bank_power.log
