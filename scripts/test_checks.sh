@@ -60,6 +60,31 @@ expect_fail recurrence_unclocked "LANE 0 no path" \
   env RESULTS_DIR="$RESULTS" SRAM_VIEWS=build/views SDC=/dev/null \
   openroad -no_init -no_splash -exit -threads 4 scripts/recurrence_slack.tcl
 
+# Bank power: inputs from the sign-off run in SIGNOFF_DIR
+SIGNOFF_DIR=${SIGNOFF_DIR:-build/signoff/nampula_dru}
+ACTIVITY=$SIGNOFF_DIR/activity/activity.tcl
+INSTANCES=$SIGNOFF_DIR/power/instances.tsv
+SRAM_LIB=$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
+
+expect_fail bank_power_missing "is missing or empty" \
+  python3 scripts/bank_power.py --activity "$SCRATCH/nowhere.tcl" --instances "$INSTANCES" --run test
+
+# Bank power: a pin the macro does not have
+sed 's/u_bank0\.u_macro\.A_REN)/u_bank0.u_macro.A_RENX)/' "$ACTIVITY" >"$SCRATCH/bank_unknown_pin.tcl"
+expect_fail bank_power_unknown_pin "which the Liberty cell does not have" \
+  python3 scripts/bank_power.py --activity "$SCRATCH/bank_unknown_pin.tcl" --instances "$INSTANCES" --run test
+
+# Bank power: a Liberty line with a stray figure
+sed '0,/values (37.8200);/s//values (37.8200) 12;/' "$SRAM_LIB" >"$SCRATCH/bank_garbled.lib"
+expect_fail bank_power_unparsed "cannot parse 'values (37.8200) 12;'" \
+  python3 scripts/bank_power.py --liberty "$SCRATCH/bank_garbled.lib" --activity "$ACTIVITY" \
+  --instances "$INSTANCES" --run test
+
+# Bank power: a read enable whose duty no longer fits the memory enable
+sed 's/\(u_bank1\.u_macro\.A_REN)" {[0-9.e+]*\) [0-9.e+-]*}/\1 0.3}/' "$ACTIVITY" >"$SCRATCH/bank_duty.tcl"
+expect_fail bank_power_duty "do not give read and write counts" \
+  python3 scripts/bank_power.py --activity "$SCRATCH/bank_duty.tcl" --instances "$INSTANCES" --run test
+
 if ((misses)); then
   echo "TEST FAIL: $misses check(s) passed a bad input"
   exit 1
