@@ -58,6 +58,76 @@ The power is an estimate as well. It is computed at the typical corner
 only, the activity comes from a simulation without cell delays, so glitch
 power is left out, and the macros' share comes from their Liberty view.
 
+Row bank power
+~~~~~~~~~~~~~~
+
+Each lane keeps its rows in two banks, each one RM_IHPSG13_1P_256x48_c2_bm_bist
+macro. A bank's memory enable ``A_MEN`` is asserted only in a cycle that
+reads the bank (``A_REN``) or writes it (``A_WEN``), and a bank is never read
+and written in the same cycle.
+
+The macro's typical Liberty view (typ_1p20V_25C) charges almost all of its
+energy to the rising edge of ``A_CLK``, with one internal power group for
+each state of the three enables. Its energies are in units of 1 pF times
+1 V squared per toggle, which is 1 pJ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``A_CLK`` group (when)
+     - Cycle
+     - Rising edge (pJ)
+   * - ``A_MEN & !A_WEN & A_REN``
+     - read
+     - 37.82
+   * - ``A_MEN & A_WEN & !A_REN``
+     - write
+     - 48.44
+   * - ``A_MEN & A_WEN & A_REN``
+     - (not used)
+     - 55.14
+   * - ``A_MEN & !A_WEN & !A_REN``
+     - (not used)
+     - 0
+   * - ``!A_MEN & !A_WEN & !A_REN``
+     - idle
+     - 0
+   * - ``!A_MEN`` with ``A_REN`` or ``A_WEN`` or both
+     - (not used)
+     - 0.31 to 1.54
+
+The falling edge of ``A_CLK`` is charged nothing in every state. The other
+inputs are charged for their own toggles, at most 0.018 pJ an edge on the
+address pins, ``A_WEN`` and ``A_REN``, 0.07 to 0.18 pJ on each data input, and
+0.13 pJ on a rising ``A_MEN``. The macro leaks 148.5 nW.
+
+A clock edge with every enable low costs nothing, and the banks are already
+enabled only in cycles that read or write them. Gating a bank's clock or
+enables therefore recovers no power, so the bank power is carried as fixed in
+release 1.1.
+
+``make bank-power RELEASE_RUN=r19`` estimates each bank's power from its
+reads and writes in sign-off's activity of run r19. The reads per second are
+``A_REN``'s duty times the clock rate, and the writes ``A_WEN``'s duty times
+the clock rate. This holds because ``A_MEN``'s duty equals the sum of the
+other two in every bank, and the script stops if it does not. Each pin's
+toggles are split evenly into rising and falling edges, and each of its power
+groups is weighted by the share of cycles in which its condition holds.
+
+.. include:: tables/bank_power.inc
+
+The estimate is 91 to 92% above sign-off's figure for each bank, 21.79
+against 11.37 mW for the eight. Sign-off's figure is what you get when the
+enables are taken as independent of each other, so that a read is charged in
+only 24% of the cycles (0.52 times 0.96 times 0.48) rather than in the 48% in
+which ``A_REN`` is asserted. The power table above and its total use
+sign-off's 11.37 mW, so allow about 10.4 mW more for the banks in the chip's
+power budget.
+
+The enables of the eight banks have the same duties in run r19. Sign-off's
+figures for the banks therefore differ only by the switching on their output
+nets, and agree with each other to 0.5%.
+
 Clock
 -----
 
@@ -256,6 +326,9 @@ For run r19:
 * DRC did not check density, and DRC and LVS treat the SRAM macros as
   black boxes.
 * Power and IR drop were computed at the typical corner only.
+* The row bank estimate rests on the Liberty energies and sign-off's enable
+  duties only. Neither it nor sign-off's bank figure was compared with a
+  simulation of the macro itself.
 * The scan chains were shifted in simulation. No test patterns were
   generated, so there is no fault coverage, and capture was timed at 25 MHz
   only.

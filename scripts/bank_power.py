@@ -6,6 +6,7 @@ import csv
 import os
 import re
 import sys
+import textwrap
 
 SRAM = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 CORNER = "typ_1p20V_25C"
@@ -444,9 +445,10 @@ def main():
             f"Run {args.run}, typical corner ({CORNER}). Reads and writes are counted per second at\n"
             f"{next(iter(results.values()))['clock_hz'] / 1e6:.2f} MHz, and power is in mW.\n\n"
             + table(["Bank", "Reads (M/s)", "Writes (M/s)", "Estimate", "Sign-off", "Difference"], rows) + "\n\n"
-            f"The estimate holds the macros' own power (internal and leakage). Sign-off's figure also holds\n"
-            f"{switching_sum * 1e3:.3f} mW of switching on the banks' output nets. With the three enable duties\n"
-            f"taken as independent, the same Liberty energies give {independent_sum * 1e3:.2f} mW for the eight banks.\n")
+            + textwrap.fill(f"The estimate holds the macros' own power (internal and leakage). Sign-off's figure "
+                            f"also holds {switching_sum * 1e3:.3f} mW of switching on the banks' output nets. With "
+                            f"the three enable duties taken as independent, the same Liberty energies give "
+                            f"{independent_sum * 1e3:.2f} mW for the eight banks.", width=78) + "\n")
     if args.out:
         os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
         with open(args.out, "w") as handle:
