@@ -117,12 +117,10 @@ groups is weighted by the share of cycles in which its condition holds.
 .. include:: tables/bank_power.inc
 
 The estimate is 91 to 92% above sign-off's figure for each bank, 21.79
-against 11.37 mW for the eight. Sign-off's figure is what you get when the
-enables are taken as independent of each other, so that a read is charged in
-only 24% of the cycles (0.52 times 0.96 times 0.48) rather than in the 48% in
-which ``A_REN`` is asserted. The power table above and its total use
-sign-off's 11.37 mW, so allow about 10.4 mW more for the banks in the chip's
-power budget.
+against 11.37 mW for the eight. The cause of the difference was not
+resolved, and neither figure was compared with a simulation of the macro.
+The power table above and its total use sign-off's 11.37 mW, so allow up to
+about 10.4 mW more for the banks in the chip's power budget.
 
 The enables of the eight banks have the same duties in run r19. Sign-off's
 figures for the banks therefore differ only by the switching on their output
