@@ -27,12 +27,16 @@ handoff: $(HANDOFF_VIEWS)
 check-handoff:
 	$(HANDOFF_CHECK)
 
-# Copy the layout and the sign-off extraction. The rules are static, so that
-# a missing source stops make rather than leaving an older view in place.
-$(HANDOFF)/nampula_dru.gds: $(HANDOFF_RESULTS)/6_final.gds
-	mkdir -p $(@D)
-	cp $< $@
+# Write the layout again without the header dates, which the flow's GDS
+# holds, so that a rebuild gives the same checksum. The script compares the
+# copy with sign-off's GDS and fails on any difference. The rules are static,
+# so that a missing source stops make rather than leaving an older view in place.
+$(HANDOFF)/nampula_dru.gds: $(HANDOFF_RESULTS)/6_final.gds scripts/handoff_gds.py
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$${PYTHON_EXE:-$(PYTHON)} scripts/handoff_gds.py $< $(HANDOFF_WORK)/nampula_dru.gds
+	mv $(HANDOFF_WORK)/nampula_dru.gds $@
 
+# Copy the sign-off extraction
 $(HANDOFF_SPEFS): $(HANDOFF)/nampula_dru_%.spef: $(HANDOFF_PARASITICS)/%.spef
 	mkdir -p $(@D)
 	cp $< $@

@@ -323,7 +323,9 @@ def sdc_ports(path):
 
 
 def gds_structures(path):
+    """Structure names, and the dates of the library and structure headers."""
     names = set()
+    dates = set()
     with open(need(path), "rb") as handle:
         data = handle.read()
     if data[:4] != b"\x00\x06\x00\x02":
@@ -335,8 +337,12 @@ def gds_structures(path):
             raise Unparsed(f"{path}: bad record length at byte {position}")
         if kind == 0x06:
             names.add(data[position + 4:position + length].rstrip(b"\x00").decode())
+        if kind in (0x01, 0x05):
+            if length != 28:
+                raise Unparsed(f"{path}: date record of {length} bytes at byte {position}")
+            dates.add(struct.unpack(">12H", data[position + 4:position + 28]))
         if kind == 0x04:
-            return names
+            return names, dates
         position += length
     raise Unparsed(f"{path}: no ENDLIB record")
 
@@ -429,8 +435,13 @@ def check(directory, def_path):
              f"{mode}: SDC clocks {clocks}, {len(names)} ports named, not in the LEF {unknown[:5]}")
 
     # Check the layout holds the block
-    structures = gds_structures(os.path.join(directory, f"{DESIGN}.gds"))
+    structures, dates = gds_structures(os.path.join(directory, f"{DESIGN}.gds"))
     item(DESIGN in structures, f"GDS has {len(structures)} structures, {DESIGN} among them: {DESIGN in structures}")
+
+    # Require zero header dates, so that a rebuild reproduces the checksum
+    stamped = sorted(date for date in dates if any(date))
+    item(bool(dates) and not stamped,
+         f"GDS header dates all zero, {len(stamped)} other dates {['%04d-%02d-%02d %02d:%02d:%02d' % date[:6] for date in stamped[:3]]}")
 
 
 def main():
