@@ -12,6 +12,7 @@ if {![file exists $database]} {
 puts "Reading $database"
 read_db $database
 source [file join [file dirname [info script]] recurrence_nets.tcl]
+source [file join [file dirname [info script]] address_nets.tcl]
 set block [ord::get_db_block]
 
 # Collect the recurrence nets
@@ -22,11 +23,40 @@ if {$register_count != 384 || ![llength $nets]} {
   exit 1
 }
 
-# Count the hold buffers that drive them, by lane
+# Match the last part of the name, since hold buffers inside a lane carry
+# its hierarchy (g_lane[3].u_lane/hold5774)
+proc hold_buffer {inst} {
+  set tail [lindex [split [$inst getName] /] end]
+  return [expr {[regexp {^(eco_)?hold} $tail] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]}]
+}
+
+# Count the hold buffers between the lane muxes and A_ADDR
+set segment {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match A_ADDR* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    for {set net [$iterm getNet]} {$net ne "NULL"} {set net [address_segment_input $net]} {
+      foreach driver [net_drivers $net] {
+        if {[hold_buffer $driver]} {
+          lappend segment [$driver getName]
+        }
+      }
+    }
+  }
+}
+set segment [lsort -unique $segment]
+puts "SEGMENT [llength $segment] hold buffers between the lane muxes and A_ADDR [join $segment { }]"
+
+# Count the hold buffers that drive recurrence nets, by lane
 set lanes [dict create 0 {} 1 {} 2 {} 3 {}]
 foreach net $nets {
   foreach inst [net_drivers $net] {
-    if {![string match hold* [$inst getName]]} {
+    if {![hold_buffer $inst]} {
       continue
     }
     if {![regexp {g_lane\\?\[(\d+)\\?\]} [$net getName] -> lane]} {

@@ -20,7 +20,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Repair setup at both corners
 repair_timing_helper -setup
 
-# Repair hold with the row banks' address nets held. Holding every net of the
+# Repair hold with the row banks' address segments held, from A_ADDR back to
+# each lane's address mux, so that the write branch takes the delay. Holding every net of the
 # recurrence also held the scan inputs that share its registers' outputs,
 # which were then left 0.18 ns short of hold (run r07).
 source [file join [file dirname [info script]] address_nets.tcl]
