@@ -17,7 +17,7 @@ KIT_LIB   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 VIEWS     := $(CURDIR)/build/views
 SRAM_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(VIEWS)/$(SRAM)_$(corner).lib)
 
-.PHONY: views synth floorplan place cts grt route final eco eco2 eco-round check-place \
+.PHONY: views synth floorplan place cts grt route final eco eco2 eco-round eco-check check-place \
         check-floorplan recurrence power-sources ci clean-flow
 
 # Copy the SRAM's Liberty with A_DOUT's max_capacitance in pF. The kit gives
@@ -101,11 +101,16 @@ ECO_IN_RESULTS  = $(WORK)/results/ihp-sg13g2/nampula_dru/$(ECO_FROM)
 ECO_OUT_RESULTS = $(WORK)/results/ihp-sg13g2/nampula_dru/$(ECO_TO)
 ECO_LOGS        = $(WORK)/logs/ihp-sg13g2/nampula_dru/$(ECO_TO)
 ECO_PARASITICS  = $(CURDIR)/build/signoff/parasitics_$(ECO_FROM)
+ECO_RESULT_PARASITICS = $(CURDIR)/build/signoff/parasitics_$(ECO_TO)
+ECO_CHECK = NAMPULA_SDC=$(CURDIR)/constraints/nampula_dru.flow.sdc SRAM_VIEWS=$(VIEWS) \
+            $(OPENROAD) flow/scripts/eco_check.tcl
 
 eco-round:
 	signoff run signoff/nampula_dru.toml -D variant=$(ECO_FROM) --only parasitics \
 	  -j $(NUM_CORES) --out $(ECO_PARASITICS)
 	mkdir -p $(ECO_OUT_RESULTS) $(ECO_LOGS)
+	set -o pipefail; ECO_CHECK_DB=$(ECO_IN_RESULTS)/6_final.odb ECO_CHECK_SPEF=$(ECO_PARASITICS)/parasitics \
+	  ECO_FIGURES=$(ECO_LOGS)/eco_input.figures $(ECO_CHECK) 2>&1 | tee $(ECO_LOGS)/6_0_eco_input.log
 	set -o pipefail; ECO_INPUT=$(ECO_IN_RESULTS)/6_final.odb ECO_SPEF=$(ECO_PARASITICS)/parasitics \
 	  ECO_OUTPUT=$(ECO_OUT_RESULTS)/6_1_fill.odb NAMPULA_SDC=$(CURDIR)/constraints/nampula_dru.flow.sdc \
 	  SRAM_VIEWS=$(VIEWS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
@@ -115,6 +120,16 @@ eco-round:
 	cp $(ECO_IN_RESULTS)/6_final.sdc $(ECO_OUT_RESULTS)/6_1_fill.sdc
 	cp $(ECO_IN_RESULTS)/6_final.sdc $(ECO_OUT_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_TO) do-6_report do-gds
+	$(MAKE) --no-print-directory eco-check
+
+# Fail the round when sign-off's extraction of its result times worse than
+# its input did
+eco-check:
+	signoff run signoff/nampula_dru.toml -D variant=$(ECO_TO) --only parasitics \
+	  -j $(NUM_CORES) --out $(ECO_RESULT_PARASITICS)
+	set -o pipefail; ECO_CHECK_DB=$(ECO_OUT_RESULTS)/6_final.odb ECO_CHECK_SPEF=$(ECO_RESULT_PARASITICS)/parasitics \
+	  ECO_FIGURES=$(ECO_LOGS)/eco_result.figures ECO_BASELINE=$(ECO_LOGS)/eco_input.figures \
+	  $(ECO_CHECK) 2>&1 | tee $(ECO_LOGS)/6_0_eco_check.log
 
 ci:
 	scripts/ci.sh

@@ -57,8 +57,17 @@ global_route -start_incremental
 eco_split_clock_nets $block 8
 eco_rehang_trunk_sinks $block 8 [ord::microns_to_dbu 150]
 
+# Estimate every net, then read the extraction over the estimates, so that
+# nets the repair creates take the placement estimate. Without one they were
+# timed with no wire at all (EST-0027), and the 800 um repeaters came out as
+# sg13g2_buf_1, which sign-off reads at up to 1.07 ns slew (run r19). The
+# estimate must follow the start of incremental routing (EST-0104 before it).
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
+
 # Repair slew, capacitance and fanout, then setup. Nets that a round creates
-# carry no extracted parasitics until the next round, and rerouting moves the
+# carry only the estimate until the next round, and rerouting moves the
 # touched paths by up to 0.07 ns (runs r11 and r12), so the margins are wide
 # and no new net may run longer than 800 um.
 repair_design -slew_margin 20 -cap_margin 30 -max_wire_length 800
