@@ -229,3 +229,89 @@ so they were reviewed again in the same way, from the specification alone.
      - A re-pairing ``color_frame`` never counts for step 1, and its line is
        ignored. Example corrected.
      - ``repairing``, model unit check
+
+Review of the power recovery
+----------------------------
+
+Release 1.1 recovers power from the signed-off 1.0 block without changing
+its function, and adds spare cells for metal-only changes. Its plan was
+read once more against the requirements, the RTL, the kit's views and run
+r19, and the reading of the 1.0 release added R4-6 to R4-9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - Gating the row banks recovers nothing. Each bank is enabled only in a
+       cycle that reads or writes it, and the macro's typical Liberty
+       charges nothing on a clock edge with every enable low.
+     - serious
+     - Bank power is carried as fixed. The integration notes quote the
+       Liberty's power groups and compare an estimate from read and write
+       counts with sign-off's figure.
+     - ``make bank-power`` (integration notes), release record
+   * - R4-2
+     - Lane 3's first cycle keeps 0.676 ns. A gate on ``A_CLK`` or on the
+       read-data registers, or a slow leaf on the macro clock, takes the
+       0.176 ns above the 0.5 ns floor.
+     - serious
+     - Macro clocks and read-data registers stay on the ungated tree.
+     - ``make clock-tree`` after the tree stage and ``recurrence-routed``,
+       runs r21 to r23
+   * - R4-3
+     - A synthesis-inferred gate, or a test enable tied low, stops shift for
+       its flops while equivalence with ``scan_en`` at 0 still passes. A
+       gate closed during reset leaves its registers uncleared.
+     - serious
+     - Only ``dru_clock_gate`` instances in the RTL, test enable on
+       ``scan_en``, open while ``rst_n`` is asserted.
+     - routed scan flush of all eight chains and sign-off's gatesim, run r23
+   * - R4-4
+     - Gating what is idle most of the time picks the depth input and ISP
+       output registers. A gated branch 0.27 to 0.33 ns off the mean breaks
+       port skew and the fast-corner hold.
+     - serious
+     - Registers on port paths stay ungated.
+     - port arrivals by ``make clock-tree`` after the tree stage, sign-off's
+       clocks check, runs r22 and r23
+   * - R4-5
+     - Dont-touch spare flops stop the tree builder, spares placed before
+       stitching join the chains, and 1% of all instances with fill is four
+       times the intended set.
+     - serious
+     - Spares made after stitching, dont-touch on gates only, flops free with
+       their clock tied, about 320 cells.
+     - floorplan and scan check, scan flush, sign-off's structure check,
+       spare cases in ``scripts/test_checks.sh``
+   * - R4-6
+     - The clock tree is the stock setting: 1,279 ``sg13g2_buf_16``,
+       26.98 mW of 64.86.
+     - serious
+     - Buffers by level derived in the specification (Clocking).
+     - run r21 record, sign-off's power check
+   * - R4-7
+     - A hold delay cell (``hold5774``, 0.667 ns) sat after lane 3's address
+       mux, so the recurrence paid for the write path's hold.
+     - minor
+     - Hold repair keeps off the whole segment from the mux to ``A_ADDR``.
+     - ``check_address_hold.tcl`` after the tree stage, recurrence stage
+       table, run r20
+   * - R4-8
+     - The ECO's first round added ``sg13g2_buf_1`` repeaters that read
+       -0.76 ns on about 740 endpoints on sign-off's extraction.
+     - minor
+     - New nets are estimated from the placement, old nets keep their
+       extraction, and a round fails when its result is worse than its input.
+     - ``eco-check`` in every ECO round, run r20
+   * - R4-9
+     - The release record's GDS checksum could not be reproduced, since the
+       header holds the write time.
+     - minor
+     - The hand-off GDS is written without header dates.
+     - ``check_handoff.py``, release record
