@@ -31,7 +31,10 @@ FLOP = re.compile(r"^sg13g2_s?df")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 LANE_BANK = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane.*u_bank(\d)\.u_macro$")
 SPARE = re.compile(r"^spare_(g\d+)_([a-z0-9]+)_\d+$")
-SPARE_SHARE = (0.8, 1.2)
+# About 1% of the routed block's cells, read at placement: the tree and the
+# hold repair add about 11% more cells after it (29,054 placed, 32,244
+# routed in run r19), so 0.8 to 1.2% of the routed count is 0.9 to 1.35% here
+SPARE_SHARE = (0.9, 1.35)
 TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
 
 failures = []
