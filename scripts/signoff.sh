@@ -47,6 +47,7 @@ check "floorplan and scan targets" make --no-print-directory check-floorplan
 check "routed recurrence slack" make --no-print-directory recurrence-routed
 check "clock arrival at the recurrence and port registers" make --no-print-directory clock-report
 check "hand-off views" make --no-print-directory handoff
+check "own checks on bad inputs, routed cases included" env ROUTED_CASES=1 scripts/test_checks.sh
 
 echo
 if ((${#failed[@]})); then
