@@ -9,6 +9,14 @@ order. It is one flat hard macro on IHP SG13G2, clocked by `clk_core` at
 standard cells after routing. The design is one level: there is no hardened
 partition inside it.
 
+**Release 1.1 (power recovery) is in progress.** The sources at this
+commit hold the planned clock tree, 133 RTL clock gates, 324 spare cells,
+the ECO round check and the reproducible hand-off GDS. Their clean
+`make signoff` (run r23) has not finished, so nothing of 1.1 is signed off
+yet, and the figures below are release 1.0's. Run r21 (`runs/r21_clock_tree.rst`)
+took the planned tree alone onto the 1.0 placement: 48.73 mW against
+64.86 mW for the `workload` run, against the 1.1 target of 48.0 mW.
+
 **Release 1.0.** `make signoff` from a clean clone of commit `8d81e16`, with an empty
 `build/` and `HOME`, gave SIGNOFF PASS for `nampula_dru` in both modes at
 all three corners (run r19, 7,548 s on eight cores): 28 checks pass, six do
