@@ -70,6 +70,10 @@ routed recurrence, first cycle                  1.070, 0.858, 0.924, 0.968, 1.02
                                                 0.676 ns             0.762 ns
 =============================================== ==================== ====================
 
+Power by group from sign-off's per-instance report (``scripts/power_groups.py``):
+
+.. include:: r21_power_groups.inc
+
 Sign-off's lines:
 
 .. code-block:: text
