@@ -7,12 +7,12 @@ import re
 import sys
 
 GROUPS = [
+    ("spare cells", lambda name, cell: name.startswith("spare_")),
     ("clock tree buffers and loads", lambda name, cell: re.match(r"^(clkbuf|clkload|delaybuf)_", name)),
     ("clock gates", lambda name, cell: cell == "sg13g2_slgcp_1"),
     ("scan flops", lambda name, cell: cell.startswith("sg13g2_sdf")),
     ("row banks", lambda name, cell: cell.startswith("RM_IHPSG13_")),
     ("hold delay cells", lambda name, cell: cell.startswith("sg13g2_dlygate")),
-    ("spare cells", lambda name, cell: name.startswith("spare_")),
     ("fill, tap and antenna cells", lambda name, cell: re.match(r"^sg13g2_(fill|decap|antenna)", cell)),
     ("other logic and repair buffers", lambda name, cell: True),
 ]
