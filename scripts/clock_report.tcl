@@ -203,4 +203,11 @@ puts "PORTS [llength $inputs] inputs, [llength $outputs] outputs"
 report_arrival ports.inputs $capture
 report_arrival ports.outputs $launch
 report_arrival ports [dict values $both]
-report_arrival registers [all_registers -clock_pins]
+# Spare flops have their clock pin on a tie cell
+set clocked {}
+foreach pin [all_registers -clock_pins] {
+  if {![constant $pin]} {
+    lappend clocked $pin
+  }
+}
+report_arrival registers $clocked

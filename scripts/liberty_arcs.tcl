@@ -60,7 +60,13 @@ foreach port {s_depth_tvalid m_isp_tready} {
 
 # Insertion delay over every register clock pin, counted from the clock
 # pin's own edge (the fall at half the period)
-set pins [all_registers -clock_pins]
+# Spare flops have their clock pin on a tie cell
+set pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+    lappend pins $pin
+  }
+}
 set clock_pin [sta::get_port_pin [get_ports clk_core]]
 puts "Insertion delay over [llength $pins] register clock pins"
 foreach edge {rise fall} {
