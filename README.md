@@ -9,13 +9,38 @@ order. It is one flat hard macro on IHP SG13G2, clocked by `clk_core` at
 standard cells after routing. The design is one level: there is no hardened
 partition inside it.
 
-**Release 1.1 (power recovery) is in progress.** The sources at this
-commit hold the planned clock tree, 133 RTL clock gates, 324 spare cells,
-the ECO round check and the reproducible hand-off GDS. Their clean
-`make signoff` (run r23) has not finished, so nothing of 1.1 is signed off
-yet, and the figures below are release 1.0's. Run r21 (`runs/r21_clock_tree.rst`)
-took the planned tree alone onto the 1.0 placement: 48.73 mW against
-64.86 mW for the `workload` run, against the 1.1 target of 48.0 mW.
+**Release 1.1 (power recovery).** `make signoff` from a clean clone of
+commit `d439cb3`, with an empty `build/` and `HOME`, gave SIGNOFF PASS for
+`nampula_dru` in both modes at all three corners (run r23, eight cores):
+28 checks pass, six do not apply, `signoff/pending` is empty, and the power
+goal of 48.0 mW is met with 36.30 mW for the `workload` run (64.86 mW in
+release 1.0). Two of the project's own checks failed in that run on the
+spare cells, which their scripts did not yet expect: the floorplan check's
+spare share bar and the clock report, which asked for an arrival at the
+spare flops' tied clock pins. Both scripts were corrected (commits
+`8d04ba0` and `9f56a41`) and pass on the same database, and the routed
+bad-input cases were run on it as well (`runs/r23_make_signoff_clean.rst`).
+The release is cut from this database (`runs/release_1.1.rst`).
+
+What changed from 1.0, without a change of function (the locked bench,
+gatesim, `equiv` and `rtl` pass, and the model is unchanged):
+
+* A planned clock tree (`runs/r21_clock_tree.rst`): `sg13g2_buf_4` leaves
+  and `sg13g2_buf_8` trunks and roots, derived in the specification, in
+  place of the stock `sg13g2_buf_16` everywhere.
+* 133 RTL clock gates in place of 11, on the registers that load in few
+  cycles (`runs/rtl_freeze.rst`, specification "Clock gating"). The row
+  bank clocks, the read-data registers and every port register stay on the
+  ungated tree.
+* 324 spare cells in 18 groups for metal-only changes
+  (`doc/integration.rst`, "Spare cells").
+* The ECO round is checked against its input, and the hold repair keeps off
+  the address segment after the lane muxes (`runs/r20_eco_round.rst`).
+* The hand-off GDS is written without header dates, so its checksum
+  repeats on a rebuild.
+
+To rebuild release 1.0, check out `409fe30` (its release commit, with the
+sources of run r19 at `8d81e16`) and run `make signoff` there.
 
 **Release 1.0.** `make signoff` from a clean clone of commit `8d81e16`, with an empty
 `build/` and `HOME`, gave SIGNOFF PASS for `nampula_dru` in both modes at
@@ -38,34 +63,40 @@ north edge, and the output stage in the east strip.
 
 ## Targets and results
 
-Every figure comes from run r19 (commit `8d81e16`, variant `eco2`) unless
-the last column names another run. `runs/runs.csv` lists every run, and
-`runs/*.rst` records each run that decided something.
+Every figure comes from run r23 (commit `d439cb3`, variant `eco2`), with
+release 1.0's figure from run r19 beside it, unless a cell names another
+run. `runs/runs.csv` lists every run, and `runs/*.rst` records each run
+that decided something.
 
-| Target (the specification's) | Measured | Run |
+| Target (the specification's) | Release 1.1 (r23) | Release 1.0 (r19) |
 |---|---|---|
-| `clk_core` 7.52 ns at the slow corner, 5% OCV, 225 ps setup uncertainty | met in both modes at all three corners; worst +0.053 ns in func at the slow corner (`u_output.merge_lane[1]` to `merge_lane[0]`) | r19 |
-| hold at the fast corner, 50 ps uncertainty | met in both modes at all three corners, worst +0.052 ns | r19 |
-| scan shift 25 MHz | met (setup and hold in the scan mode) | r19 |
-| port budgets (3.0, 3.4, 4.9 ns), `sg13g2_buf_4` drivers, 20 fF loads | sign-off's sdc, constrained, exceptions and port skew checks pass; port skew 0.242 ns of 0.5 in func at the slow corner | r19 |
-| full scan and clock gating | 5,151 flops, all `sg13g2_sdfrbp_1`, in 8 chains of 643 and 644 that flush clean in the routed netlist; 11 clock gates | r19 |
-| outline 1.5:1, starting utilization 53% | die 1,695.84 x 1,130.22 um (1.5005, 1,916,672 um2), 53% at the floorplan, 65.24% routed without fill | r01, r19 |
-| pin edges (depth north, color and ISP east) | floorplan check passes | r19 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check and sign-off's routing, DRC and LVS checks pass | r19 |
-| static IR drop within 3% per rail | 0.137% on VSS and 0.088% on VDD, fed at the TopMetal2 strap crossings of `doc/integration.rst` | r19 |
-| `workload` power at the typical corner | 64.86 mW | r19 |
-| slew, capacitance and fanout within Liberty's limits | met; worst slew 0.479 ns on a row bank's `A_ADDR` (limit 0.595), worst capacitance 51.6 fF on a row bank's `A_DOUT` (limit 64) | r19 |
-| clock slew within 150 ps | 68 ps | r19 |
-| throughput, at most 3,030 cycles per 1,000 pixels | 2,999.4 | bench `workload` |
-| recurrence second cycle, worst routed slack per lane at the slow corner | 1.144, 1.398, 1.634, 1.100 ns to `A_ADDR` (lanes 0 to 3); 1.070, 0.858, 0.924, 0.676 ns in the first cycle | r19 |
-| about 31,000 cells | 23,517 synthesized without ABC buffers, 32,244 placed and routed (sign-off's count) | r13, r19 |
-| coverage 90% of lines and branches | 100% of lines, 99.0% of branches | r19 |
-| mutants | 30 of 30 and 18 of 20 (bars 26 and 14) | sign-off draw |
-| DRC and LVS, no waiver | clean (DRC 2,955 s of the run) | r19 |
+| `clk_core` 7.52 ns at the slow corner, 5% OCV, 225 ps setup uncertainty | met in both modes at all three corners; worst +0.209 ns in func at the slow corner | +0.053 ns |
+| hold at the fast corner, 50 ps uncertainty | met in both modes at all three corners, worst +0.038 ns | +0.052 ns |
+| scan shift 25 MHz | met (setup and hold in the scan mode) | met |
+| port budgets (3.0, 3.4, 4.9 ns), `sg13g2_buf_4` drivers, 20 fF loads | sign-off's sdc, constrained, exceptions and clocks checks pass; port skew 0.281 ns of 0.5 in func at the slow corner | 0.242 ns |
+| full scan and clock gating | 5,151 flops, all `sg13g2_sdfrbp_1`, in 8 chains of 643 and 644 that flush clean in the routed netlist; 133 clock gates | 11 clock gates |
+| outline 1.5:1, starting utilization 53% | die 1,695.84 x 1,130.22 um (1.5005), unchanged; 62.80% routed without fill | 65.24% |
+| pin edges (depth north, color and ISP east) | floorplan check passes | passes |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check and sign-off's routing, DRC and LVS checks pass | pass |
+| static IR drop within 3% per rail | 0.069% on VSS and 0.063% on VDD | 0.137% and 0.088% |
+| `workload` power at the typical corner, release 1.1 target at most 48.0 mW | 36.30 mW (clock tree 9.62, registers 12.33, row banks 11.17, logic 3.18) | 64.86 mW |
+| slew, capacitance and fanout within Liberty's limits | met; worst slew 0.528 ns on a row bank's `A_ADDR` (limit 0.595), worst capacitance 60.3 fF on a row bank's `A_DOUT` (limit 64) | 0.479 ns, 51.6 fF |
+| clock slew within 150 ps | 113 ps | 68 ps |
+| throughput, at most 3,030 cycles per 1,000 pixels | 2,999.4 | 2,999.4 |
+| recurrence second cycle, worst routed slack per lane at the slow corner | 1.613, 1.657, 1.675, 1.640 ns to `A_ADDR` (lanes 0 to 3); 0.756, 0.693, 0.703, 0.775 ns in the first cycle | 1.144, 1.398, 1.634, 1.100; first cycle 0.676 at least |
+| about 31,000 cells | 21,097 synthesized without buffers and ties, 29,653 placed and routed with 324 spare cells (sign-off's count) | 23,517 and 32,244 |
+| coverage 90% of lines and branches | 100% of lines, 98.8% of branches | 100%, 99.0% |
+| mutants | 30 of 30 and 18 of 20 (bars 26 and 14) | the same |
+| DRC and LVS, no waiver | clean (DRC 3,678 s of the run) | clean |
+
+The gating removed the load multiplexers of the gated registers, so the
+cell count fell from 23,517 to 21,097 after synthesis. Nothing was added or
+removed to reach a size.
 
 With `LANES` at its maximum of 4 the synthesized count stays under the
 planned 31,000, and nothing was added to reach it
-(`runs/r01_first_synthesis.rst`). The RTL is frozen at `6fddaf3`
+(`runs/r01_first_synthesis.rst`). The RTL was frozen at `6fddaf3` and has
+changed once since, for the clock gating of release 1.1
 (`runs/rtl_freeze.rst`).
 
 ## How the block was closed
@@ -100,8 +131,9 @@ points written from the old floorplan.
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the reference model, the full RTL at
-`LANES` = 4 (frozen), the bench with twelve runs and its coverage and
+table (`doc/design_review.rst`, with the rows R4-1 to R4-9 of release 1.1),
+the reference model, the full RTL at `LANES` = 4 with its clock gates, the
+bench with twelve runs and its coverage and
 mutant checks in CI, the constraints by mode, the flow to GDS with its
 scan, clock tree, routing and fill, the ECO stage, `make signoff`, the
 hand-off views (`make handoff`: GDS, LEF, Liberty at the slow, typical and
@@ -110,23 +142,39 @@ for each mode, with their consistency check), the integration notes
 (`doc/integration.rst`) with their tables from the release run, and the
 project's own checks: the scan shift through every chain of the routed
 netlist, the four-state reset check, the floorplan and scan check, the
-per-lane recurrence slack and the clock arrival report on the routed block.
+per-lane recurrence slack and the clock arrival report on the routed block,
+the clock tree report after the tree stage (`make clock-tree`), the ECO
+round check, the enable activity table, the spare cell table and search,
+and the row bank power estimate.
 Each own check was seen to fail on a bad input (a rotated macro, a wrong
 layer, a missing database or SPEF, a lane without a path, a Liberty without
 a pin or an arc, among others). `signoff/pending` is empty.
 
 Open: nothing in `signoff/pending`. With `LANES` = 4 the recurrence keeps at
-least 0.676 ns of the 7.52 ns period (9.0%) at the slow corner, in lane 3's
+least 0.693 ns of the 7.52 ns period (9.2%) at the slow corner, in lane 1's
 first cycle (`doc/integration.rst`, "Recurrence margin").
 
 Known weaknesses:
 
-* The ECO's first round passes through a failing state. Its
-  `repair_design -max_wire_length 800` splits long output-stage nets with
-  `sg13g2_buf_1` repeaters, which sign-off's extraction of that round reads
-  at -0.76 ns on about 740 endpoints. The second round resizes them and
-  closes timing. Keeping `sg13g2_buf_1` out of the ECO's repeaters has not
-  been tried.
+* The row banks' power is sign-off's 11.17 mW. An estimate from their read
+  and write counts and the Liberty's energies gives about twice that
+  (21.79 against 11.37 mW in run r19, `make bank-power`). The cause was not
+  resolved, so allow up to about 10.4 mW more in the chip's budget
+  (`doc/integration.rst`, "Row bank power").
+* The gated trees are built mostly of `sg13g2_buf_8`: the tree builder
+  gives the branch buffers of each small gated net the root buffer type.
+  A root of `sg13g2_buf_4` cut the tree's estimate by about 2 mW on the
+  placed block but raised the worst clock slew to 140 ps of the 150 ps
+  limit, so it was not taken.
+* The clock slew rose from 68 to 113 ps and the port skew from 0.242 to
+  0.281 ns with the smaller tree buffers, both within their limits.
+* 20 hold buffers sit on recurrence nets ahead of the lane muxes, on short
+  side paths that join the recurrence there. None sits on the shared
+  segment from the muxes to `A_ADDR`, which the check after the tree stage
+  holds (`runs/r20_eco_round.rst`), and every lane keeps over 1.6 ns in the
+  second cycle.
+* Five bad-input cases of `scripts/test_checks.sh` need a routed block and
+  its sign-off run, so CI does not run them; `make signoff` does.
 * Single nets extract up to 40% heavier than the flow's estimate in the
   lanes' dense logic, so sign-off's setup on the routed base is 0.35 ns
   worse than the flow's own figure (`runs/r16_parasitics.rst`). The ECO on
@@ -183,7 +231,7 @@ and Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI run: the model checks, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, the recurrence report, the four-state reset check and the scan flush |
-| `make signoff` | every stage from the sources to GDS, both ECO rounds, the full sign-off run, and the project's own checks and hand-off views on the result; it took 7,548 s on eight cores (r19) |
+| `make signoff` | every stage from the sources to GDS, both ECO rounds (each checked against its input), the full sign-off run, and the project's own checks, hand-off views and routed bad-input cases on the result; it took 7,548 s on eight cores in r19 |
 | `tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `python3 -m unittest discover -s model` | the reference model's own checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, each from the stage before (variant `base`) |
@@ -192,6 +240,8 @@ and Python 3.
 | `make scan-flush`, `make reset-xcheck` | the scan shift through every chain of a database's netlist, and the four-state reset check of the RTL |
 | `make check-floorplan`, `make recurrence` | the floorplan and scan check, and the per-lane slack of the recurrence on the placed block |
 | `make recurrence-routed`, `make clock-report` | the per-lane recurrence slack and the clock arrival at the recurrence and port registers, on the routed block with sign-off's SPEF |
+| `make clock-tree` | the tree after the tree stage: cells by type, insertion delay, skew and slew at each corner, the tree's power (`TREE_ACTIVITY` for the gates' rates), port arrivals and the lane recurrence |
+| `make enable-activity`, `make bank-power` | the enable table of the specification, measured on the `workload` run; the row bank power estimate beside sign-off's (with `RELEASE_RUN`) |
 | `make spare-table`, `make nearest-spare KIND=nand2 X=400 Y=700` | the spare cell table of `doc/integration.rst` from the placed database (`SPARE_DB` to choose another), and the free spare cells of a kind nearest a point in um (`COUNT` of them) |
 | `make picture` | the layout picture above |
 | `make power-sources` | the sign-off feed points from the floorplan's grid (`signoff/nampula_dru.power.toml`) |
