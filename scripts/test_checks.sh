@@ -212,12 +212,14 @@ openroad -no_splash -python -exit "$SCRATCH/address_hold.py" "$RESULTS/4_cts.odb
 expect_fail address_hold "SEGMENT 1 hold buffers" \
   env DB="$SCRATCH/address_hold.odb" openroad -no_init -no_splash -exit -threads 1 flow/scripts/check_address_hold.tcl
 
-# ECO check: a round input that timed better than the base block does
+# ECO check: a round result that misses timing against an input that met
+# it, made by timing the base block at a 6.0 ns period
 echo "setup_wns 0.1 hold_wns 0.1 setup_failing 0 hold_failing 0" >"$SCRATCH/eco_better.figures"
+sed 's/-period 7.52/-period 6.0/' constraints/nampula_dru.flow.sdc >"$SCRATCH/eco_fast.sdc"
 expect_fail eco_worse "ECO CHECK FAIL" \
   env ECO_CHECK_DB="$RESULTS/6_final.odb" ECO_CHECK_SPEF=build/signoff/parasitics_base/parasitics \
   ECO_FIGURES="$SCRATCH/eco_base.figures" ECO_BASELINE="$SCRATCH/eco_better.figures" \
-  NAMPULA_SDC=constraints/nampula_dru.flow.sdc SRAM_VIEWS=build/views \
+  NAMPULA_SDC="$SCRATCH/eco_fast.sdc" SRAM_VIEWS=build/views \
   openroad -no_init -no_splash -exit -threads 4 flow/scripts/eco_check.tcl
 
 # Hand-off layout: one shape taken out of the copy
