@@ -8,11 +8,31 @@ need to place it in the chip, feed it, time it and test it. The ports and
 their protocol are given in the interface description (Nampula-DRU
 interface, section "Ports").
 
-The figures below come from run r19, the routed block after its two ECO
-rounds (variant ``eco2``), which is the database that sign-off judges. Each
+The figures below come from run r23, the routed block of release 1.1 after
+its two ECO rounds (variant ``eco2``), which is the database that sign-off judges. Each
 table names the run that gave it.
 
 .. include:: tables/status.inc
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 keeps the outline, the pins, the modes, the port budgets and
+the function of release 1.0, and lowers the ``workload`` power from 64.86
+to 36.30 mW. The clock tree was rebuilt with smaller buffers and 133 clock
+gates, so you must take again from this release:
+
+* the clock insertion delay at each corner, which the chip's tree balances
+  against (mean arrival 2.078, 1.285 and 0.843 ns at the slow, typical and
+  fast corners, against 2.079, 1.332 and 0.912 ns in release 1.0, see
+  "Clock"),
+* the Liberty views, whose clock and port arcs changed with the tree,
+* the power figure for the chip's budget, and the drop figures (see
+  "Power" and "Supply"),
+* the GDS, LEF, netlist and SPEF, which now hold the spare cells.
+
+The hand-off GDS is written without header dates, so a rebuild of the same
+commit gives the same checksum.
 
 Placement and pins
 ------------------
@@ -106,8 +126,8 @@ enabled only in cycles that read or write them. Gating a bank's clock or
 enables therefore recovers no power, so the bank power is carried as fixed in
 release 1.1.
 
-``make bank-power RELEASE_RUN=r19`` estimates each bank's power from its
-reads and writes in sign-off's activity of run r19. The reads per second are
+``make bank-power RELEASE_RUN=r23`` estimates each bank's power from its
+reads and writes in sign-off's activity of run r23. The reads per second are
 ``A_REN``'s duty times the clock rate, and the writes ``A_WEN``'s duty times
 the clock rate. This holds because ``A_MEN``'s duty equals the sum of the
 other two in every bank, and the script stops if it does not. Each pin's
@@ -116,13 +136,14 @@ groups is weighted by the share of cycles in which its condition holds.
 
 .. include:: tables/bank_power.inc
 
-The estimate is 91 to 92% above sign-off's figure for each bank, 21.79
-against 11.37 mW for the eight. The cause of the difference was not
-resolved, and neither figure was compared with a simulation of the macro.
-The power table above and its total use sign-off's 11.37 mW, so allow up to
-about 10.4 mW more for the banks in the chip's power budget.
+The estimate is 93% above sign-off's figure for each bank, 21.59 against
+11.17 mW for the eight (run r19 gave 21.79 against 11.37 mW). The cause of
+the difference was not resolved, and neither figure was compared with a
+simulation of the macro. The power table above and its total use sign-off's
+11.17 mW, so allow up to about 10.4 mW more for the banks in the chip's
+power budget.
 
-The enables of the eight banks have the same duties in run r19. Sign-off's
+The enables of the eight banks have the same duties in runs r19 and r23. Sign-off's
 figures for the banks therefore differ only by the switching on their output
 nets, and agree with each other to 0.5%.
 
@@ -204,7 +225,7 @@ clock pin with the block's own timing.
 
 .. include:: tables/liberty_arcs.inc
 
-The views of run r19 were written by ``make handoff`` at the end of that run.
+The views of run r23 were written by ``make handoff`` at the end of that run.
 Views written before commit addad1f (run r14 and earlier) counted the flow's
 20 fF output load twice in their clock-to-output arcs and read 0.03 to
 0.09 ns slow on ``m_isp_tvalid``.
@@ -254,7 +275,7 @@ To test the block, set ``test_mode`` high and keep it there. Shift with
 for the capture cycles. The clock gates take ``scan_en`` as their test
 enable, so every register is clocked while you shift. The SRAM macros are not
 on the chains, and their enables are held low while ``scan_en`` is high.
-Every chain of the run r19 netlist shifts clean in simulation.
+Every chain of the run r23 netlist shifts clean in simulation.
 
 Spare cells
 -----------
@@ -346,7 +367,7 @@ report and the routed database of that run.
 What was not run
 ----------------
 
-For run r19:
+For run r23:
 
 * The views have not been used in a chip-level timing run. Of their arcs,
   only those in the table above were compared with the block's own timing.

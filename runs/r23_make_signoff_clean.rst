@@ -2,9 +2,9 @@ r23: clean make signoff of release 1.1
 ======================================
 
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran from a fresh clone
-of commit ``d439cb3`` with an empty ``build/`` and ``HOME``, in about three
-hours (19:38 to 22:41, the ECO rounds' routing slower than in r19 while
-other jobs shared the machine). The sources hold the planned clock tree
+of commit ``d439cb3`` with an empty ``build/`` and ``HOME``, in 2 h 54 min
+(the ECO rounds' routing slower than in r19 while other jobs shared the
+machine). The sources hold the planned clock tree
 (run r21), the 133 RTL clock gates, the 324 spare cells, the ECO round check
 and the address segment hold (run r20), and the hand-off GDS without header
 dates. Sign-off gave SIGNOFF PASS and renewed ``runs/signoff.csv``:

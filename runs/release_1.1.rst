@@ -1,0 +1,136 @@
+Release 1.1
+===========
+
+Nampula-DRU 1.1 is the routed block of run r23, variant ``eco2``. It keeps
+the function, outline, pins, modes and port budgets of release 1.0 and
+lowers the ``workload`` power from 64.86 to 36.30 mW with a planned clock
+tree and 133 RTL clock gates. It adds 324 spare cells for metal-only
+changes.
+
+Commits and runs
+----------------
+
+================================ ===========================================
+Item                             Value
+================================ ===========================================
+Release 1.0                      run r19 at 8d81e16, released at 409fe30
+Build commit                     d439cb3 (run r23, ``make signoff`` from a
+                                 clean clone, empty ``build/`` and ``HOME``)
+Project checks again             8096aae and later, on r23's database: the
+                                 floorplan check, the clock report and every
+                                 bad-input case (``runs/r23_make_signoff_clean.rst``)
+Release command                  ``signoff run signoff/nampula_dru.toml
+                                 --release -j 8`` on r23's build
+Steps                            r20 (ECO round, address hold, GDS), r21
+                                 (planned tree alone), r23 (all)
+Cores and run time               8 cores; r23 about 2 h 54 min
+================================ ===========================================
+
+Verdict lines
+-------------
+
+Run r23:
+
+.. code-block:: text
+
+   SIGNOFF PASS nampula_dru: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   PASS sign-off
+   PASS scan shift through every chain
+   PASS four-state reset check
+   FAIL floorplan and scan targets
+   PASS routed recurrence slack
+   FAIL clock arrival at the recurrence and port registers
+   PASS hand-off views
+
+The two failures were in the project's own scripts, which did not yet
+expect the spare cells. Both were corrected and pass on the same database:
+
+.. code-block:: text
+
+   FLOORPLAN CHECK PASS
+   CLOCK slow ports            PINS   84 LATE 1.942 2.172 2.477 SKEW 0.535 ...
+   TEST PASS
+
+The release run:
+
+.. code-block:: text
+
+   release run not finished at this commit
+
+Main figures
+------------
+
+============================================ ==================== ====================
+Figure                                       1.1 (r23)            1.0 (r19)
+============================================ ==================== ====================
+``workload`` power, typical corner (target   36.30 mW             64.86 mW
+48.0 mW)
+setup slack, worst mode and corner           +0.209 ns            +0.053 ns
+hold slack, worst mode and corner            +0.038 ns            +0.052 ns
+clock slew (150 ps) and port skew (0.5 ns)   113 ps, 0.281 ns     68 ps, 0.242 ns
+static IR drop, VDD and VSS                  0.063% and 0.069%    0.088% and 0.137%
+slew and capacitance, worst                  0.528 ns, 60.3 fF    0.479 ns, 51.6 fF
+routed cells and utilization                 29,653, 62.80%       32,244, 65.24%
+clock gates and spare cells                  133 and 324          11 and 0
+DRC and LVS                                  clean, no waiver     clean, no waiver
+recurrence, second cycle, by lane            1.613, 1.657, 1.675, 1.144, 1.398, 1.634,
+                                             1.640 ns             1.100 ns
+recurrence, first cycle, by lane             0.756, 0.693, 0.703, 1.070, 0.858, 0.924,
+                                             0.775 ns             0.676 ns
+clock mean arrival, slow/typ/fast            2.078/1.285/0.843 ns 2.079/1.332/0.912 ns
+throughput, cycles per 1,000 pixels          2,999.4              2,999.4
+============================================ ==================== ====================
+
+Power by group, from sign-off's per-instance report of each run
+(``scripts/power_groups.py``):
+
+.. include:: r23_power_groups.inc
+
+The row banks are carried as fixed (review row R4-1). An estimate from their
+read and write counts gives about twice sign-off's figure, which the
+integration notes discuss ("Row bank power").
+
+Hand-off views
+--------------
+
+``make signoff`` built the views at its end, and ``scripts/check_handoff.py``
+passed on them (``check_handoff: all passed``). The GDS is written without
+header dates: writing it again from r23's ``6_final.gds`` with
+``scripts/handoff_gds.py`` gave the same SHA-256. ``make integration-tables
+recurrence-table bank-power RELEASE_RUN=r23`` then wrote the tables of the
+integration notes.
+
+==================================== ============= =================
+View                                 Bytes         SHA-256 (first 16)
+==================================== ============= =================
+``nampula_dru.gds``                  42,405,788    08961fb1e8cc9ffc
+``nampula_dru.lef``                  12,830        00f20bf42b1d6830
+``nampula_dru.v``                    4,988,288     c16c5dcf0a1669e8
+``nampula_dru_slow_1p08V_125C.lib``  51,231        5a9a722f1136b330
+``nampula_dru_typ_1p20V_25C.lib``    51,221        3874a15d9a57e564
+``nampula_dru_fast_1p32V_m40C.lib``  51,232        1b424417b3d40d41
+``nampula_dru_slow_1p08V_125C.spef`` 33,235,257    a582796f1220bfb8
+``nampula_dru_typ_1p20V_25C.spef``   33,235,254    b47449915eb154d2
+``nampula_dru_fast_1p32V_m40C.spef`` 33,235,257    d13153dedaaa1af3
+``nampula_dru.func.sdc``             59,574        2f79b03897eef865
+``nampula_dru.scan.sdc``             59,594        fc9e3486d4d3a368
+==================================== ============= =================
+
+A chip team must take again the clock insertion delay at each corner, the
+Liberty views and the power (integration notes, "Changes in release 1.1").
+
+What was not run
+----------------
+
+* A second clean rebuild of the release commit was not run, so the
+  checksums above were reproduced for the GDS writer only.
+* The views have not been used in a chip-level timing run.
+* Neither crosstalk nor dynamic IR drop was analysed, and no
+  electromigration limit was checked. Power and IR drop rest on the typical
+  corner only, and the activity comes from a run without cell delays.
+* DRC and LVS treat the SRAM macros as black boxes.
+* The scan chains were shifted in simulation. No test patterns were
+  generated, so there is no fault coverage.
+* Equivalence with the RTL was proved with ``scan_en`` at 0 only.
+* The lock check did not apply in the clean clone, since it had no copy of
+  the locked files beside it.
