@@ -53,9 +53,9 @@ cut from this database: `signoff run signoff/nampula_dru.toml --release` on
 it gave SIGNOFF PASS (29 checks pass, the record check among them), and
 `runs/release_1.0.rst` records the release.
 
-![Routed block, run r19](doc/images/routed.png)
+![Routed block, run r23](doc/images/routed.png)
 
-The picture shows the routed block of run r19 (`make picture`): four lanes
+The picture shows the routed block of run r23 (`make picture`): four lanes
 in a 2 x 2 array on the west, each with bank 0 above and bank 1 below its
 logic channel, the write bus repeaters in the 120 um channel between the
 lane columns, the depth converter, configuration and row writer along the
