@@ -100,8 +100,13 @@ too; they now leave those out (commit ``9f56a41``). On the same database,
 at commit ``8096aae``, ``make check-floorplan`` and ``make clock-report``
 then passed, and ``ROUTED_CASES=1 scripts/test_checks.sh`` ran every
 bad-input case, the five routed ones among them (bank power pin and duty,
-address hold, ECO check, hand-off GDS), each failing as it must. No other
-file that the run used changed between the two commits.
+address hold, ECO check, hand-off GDS), and ended with ``TEST PASS``. Its
+first try showed that the ECO check's case no longer failed: it fed a
+baseline of +0.1 ns against r23's base, which meets timing, and the check
+judges only negative slack and failing endpoints. The case now times the
+base block at a 6.0 ns period (``ECO CHECK FAIL: ... setup WNS -1.449 ns
+against 0.100 ns; 5015 setup endpoints failing against 0``). No file that
+the flow or sign-off used changed between the two commits.
 
 What was not run
 ----------------

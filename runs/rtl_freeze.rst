@@ -113,3 +113,10 @@ layout. Setup and hold on the new gates' enables and gated branches, the
 port skew and the power of the routed block are therefore still open, and
 the saving above is an estimate until a power report of a routed block
 confirms it.
+
+The clean run r23 (``runs/r23_make_signoff_clean.rst``) then placed, routed
+and signed off this RTL with the planned tree: SIGNOFF PASS, the gating
+checks and slack passing at every corner, the routed flush of all eight
+chains and gatesim passing. Sign-off's power of the registers fell from
+22.05 mW (r19) to 12.33 mW, and of the whole block from 64.86 to 36.30 mW,
+of which the planned tree alone gave 16.13 mW in run r21.
