@@ -105,8 +105,11 @@ first try showed that the ECO check's case no longer failed: it fed a
 baseline of +0.1 ns against r23's base, which meets timing, and the check
 judges only negative slack and failing endpoints. The case now times the
 base block at a 6.0 ns period (``ECO CHECK FAIL: ... setup WNS -1.449 ns
-against 0.100 ns; 5015 setup endpoints failing against 0``). No file that
-the flow or sign-off used changed between the two commits.
+against 0.100 ns; 5015 setup endpoints failing against 0``). Between the two
+commits no RTL, constraint, flow script, Makefile or sign-off configuration
+changed; ``scripts/signoff.sh`` gained the step that runs the routed
+bad-input cases, and ``scripts/liberty_arcs.tcl`` leaves out the spare flops
+as the clock report does.
 
 What was not run
 ----------------
