@@ -20,10 +20,15 @@ Project checks again             8096aae and later, on r23's database: the
                                  floorplan check, the clock report and every
                                  bad-input case (``runs/r23_make_signoff_clean.rst``)
 Release command                  ``signoff run signoff/nampula_dru.toml
-                                 --release -j 8`` on r23's build
+                                 --release -j 8`` on r23's build at
+                                 8096aae (with r23's ``runs/signoff.csv``),
+                                 its own output folder
 Steps                            r20 (ECO round, address hold, GDS), r21
                                  (planned tree alone), r23 (all)
-Cores and run time               8 cores; r23 about 2 h 54 min
+Cores and run time               8 cores; r23 2 h 54 min, release run
+                                 about 11 min
+CI                               ``.ci/run`` on a fresh clone of b6fb1e5,
+                                 empty ``HOME``: passed in 688 s
 ================================ ===========================================
 
 Verdict lines
@@ -55,7 +60,13 @@ The release run:
 
 .. code-block:: text
 
-   release run not finished at this commit
+   PASS  drc          3 of 3 items passed, 753 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS nampula_dru: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+No item misses, ``signoff/pending`` is empty, and the goals include the
+release's power target (``power_mw 36.304 (at most 48)``).
 
 Main figures
 ------------

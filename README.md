@@ -20,7 +20,10 @@ spare share bar and the clock report, which asked for an arrival at the
 spare flops' tied clock pins. Both scripts were corrected (commits
 `8d04ba0` and `9f56a41`) and pass on the same database, and the routed
 bad-input cases were run on it as well (`runs/r23_make_signoff_clean.rst`).
-The release is cut from this database (`runs/release_1.1.rst`).
+The release is cut from this database: `signoff run
+signoff/nampula_dru.toml --release` on it gave SIGNOFF PASS (29 checks
+pass, the record and goals checks among them), and `runs/release_1.1.rst`
+records the release.
 
 What changed from 1.0, without a change of function (the locked bench,
 gatesim, `equiv` and `rtl` pass, and the model is unchanged):
