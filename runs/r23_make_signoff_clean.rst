@@ -77,7 +77,11 @@ insertion at the registers of 2.335, 1.549 and 1.100 ns at the slow,
 typical and fast corners, a register skew of 0.846, 0.547 and 0.380 ns, and
 9.53 mW for the tree at the typical corner. Most ``sg13g2_buf_8`` are the
 branch buffers of the small gated nets, which the tree builder takes of the
-root buffer's type.
+root buffer's type. After the tree stage the lanes kept 1.814, 1.838, 1.854
+and 1.770 ns in the second cycle and 0.766, 0.651, 0.642 and 0.694 ns in the
+first (slow corner, placement estimate), and the port registers' arrivals
+spread over 0.486 ns at the slow corner and 0.212 ns at the fast one, before
+routing.
 
 Own checks
 ----------
