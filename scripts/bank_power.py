@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import itertools
 import os
 import re
 import sys
@@ -258,7 +259,9 @@ def read_activity(path):
 
 
 def read_instances(path, cell_name):
+    """Return {bank: figures} and the block's total power in W."""
     banks = {}
+    block = 0.0
     with open(need(path)) as handle:
         rows = csv.reader(handle, delimiter="\t")
         header = next(rows, None)
@@ -272,11 +275,12 @@ def read_instances(path, cell_name):
                 figures = [float(value) for value in row[2:]]
             except ValueError:
                 raise Bad(f"{path}:{number}: cannot parse {row}")
+            block += figures[3]
             if row[1] == cell_name:
                 banks[row[0].replace("/", ".")] = dict(zip(columns[2:], figures))
     if not banks:
         raise Bad(f"{path}: no instance of {cell_name}")
-    return banks
+    return banks, block
 
 
 # Estimate
@@ -326,6 +330,31 @@ def bank_estimate(bank, activity, pins, groups, where):
             share = sum(shares[kind] for kind, state in CYCLES.items() if holds(when, state, f"{where}:{line}"))
             toggle_power += rate / 2 * (rise + fall) * share
 
+    # The same energies with each group weighted as if the three enables
+    # were independent signals: the chance of a state is the product of each
+    # enable's duty (or one minus it). All eight states are weighted, so one
+    # clock group must apply in each.
+    states = []
+    for values in itertools.product((False, True), repeat=len(ENABLES)):
+        state = dict(zip(ENABLES, values))
+        chance = 1.0
+        for pin in ENABLES:
+            chance *= duty[pin] if state[pin] else 1 - duty[pin]
+        states.append((state, chance))
+    independent = 0.0
+    for state, chance in states:
+        matching = [group for group in groups[CLOCK_PIN] if holds(group[0], state, f"{where}:{group[3]}")]
+        if len(matching) != 1:
+            raise Bad(f"{where}: {len(matching)} {CLOCK_PIN} power groups apply in enable state {state}")
+        _, rise, fall, _ = matching[0]
+        independent += cycles * chance * (rise + fall)
+    for pin, (rate, _) in own.items():
+        if pin == CLOCK_PIN or rate == 0:
+            continue
+        for when, rise, fall, line in groups.get(pin, []):
+            share = sum(chance for state, chance in states if holds(when, state, f"{where}:{line}"))
+            independent += rate / 2 * (rise + fall) * share
+
     return {
         "reads": cycles * shares["read"],
         "writes": cycles * shares["write"],
@@ -333,6 +362,7 @@ def bank_estimate(bank, activity, pins, groups, where):
         "clock_hz": cycles,
         "clock_power": clock_power,
         "toggle_power": toggle_power,
+        "independent": independent,
         "duty": duty,
     }
 
@@ -382,19 +412,21 @@ def main():
         activity = read_activity(args.activity)
         print(f"  {len(activity)} pins", flush=True)
         print(f"Reading {args.instances}", flush=True)
-        signoff = read_instances(args.instances, cell["name"])
+        signoff, block = read_instances(args.instances, cell["name"])
         print(f"  {len(signoff)} instances of {cell['name']}", flush=True)
 
         results = {}
         for bank in sorted(signoff):
             estimate = bank_estimate(bank, activity, pins, groups, args.activity)
             estimate["total"] = sum(estimate["clock_power"].values()) + estimate["toggle_power"] + leakage
+            estimate["independent"] += leakage
             results[bank] = estimate
             print(f"{bank}: clock {estimate['clock_hz'] / 1e6:.2f} MHz, reads {estimate['reads'] / 1e6:.3f} M/s, "
                   f"writes {estimate['writes'] / 1e6:.3f} M/s, estimate {estimate['total'] * 1e3:.4f} mW "
                   f"(reads {estimate['clock_power']['read'] * 1e3:.4f}, writes {estimate['clock_power']['write'] * 1e3:.4f}, "
                   f"idle edges {estimate['clock_power']['idle'] * 1e3:.4f}, pin toggles {estimate['toggle_power'] * 1e3:.4f}, "
                   f"leakage {leakage * 1e3:.6f}), "
+                  f"enables as if independent {estimate['independent'] * 1e3:.4f} mW, "
                   f"sign-off {signoff[bank]['total_w'] * 1e3:.4f} mW "
                   f"(internal {signoff[bank]['internal_w'] * 1e3:.4f})", flush=True)
     except (Bad, OSError, KeyError) as error:
@@ -405,25 +437,37 @@ def main():
     for bank, estimate in results.items():
         figure = signoff[bank]["total_w"]
         rows.append([f"``{bank}``", f"{estimate['reads'] / 1e6:.2f}", f"{estimate['writes'] / 1e6:.2f}",
-                     f"{estimate['total'] * 1e3:.3f}", f"{figure * 1e3:.3f}",
+                     f"{estimate['total'] * 1e3:.3f}", f"{estimate['independent'] * 1e3:.3f}", f"{figure * 1e3:.3f}",
                      f"{(estimate['total'] - figure) * 1e3:+.3f} ({(estimate['total'] / figure - 1) * 100:+.0f}%)"])
     estimate_sum = sum(estimate["total"] for estimate in results.values())
+    independent_sum = sum(estimate["independent"] for estimate in results.values())
     signoff_sum = sum(signoff[bank]["total_w"] for bank in results)
     rows.append(["total", f"{sum(e['reads'] for e in results.values()) / 1e6:.2f}",
                  f"{sum(e['writes'] for e in results.values()) / 1e6:.2f}", f"{estimate_sum * 1e3:.2f}",
-                 f"{signoff_sum * 1e3:.2f}",
+                 f"{independent_sum * 1e3:.2f}", f"{signoff_sum * 1e3:.2f}",
                  f"{(estimate_sum - signoff_sum) * 1e3:+.2f} ({(estimate_sum / signoff_sum - 1) * 100:+.0f}%)"])
     switching_sum = sum(signoff[bank]["switching_w"] for bank in results)
-    print(f"Total: estimate {estimate_sum * 1e3:.3f} mW, "
+    own_sum = signoff_sum - switching_sum
+    adjusted = block - own_sum + estimate_sum
+    print(f"Total: estimate {estimate_sum * 1e3:.3f} mW, enables as if independent {independent_sum * 1e3:.3f} mW, "
           f"sign-off {signoff_sum * 1e3:.3f} mW (switching on the output nets {switching_sum * 1e3:.3f})", flush=True)
+    print(f"Block: sign-off {block * 1e3:.3f} mW, with the estimate in place of sign-off's bank figures "
+          f"{adjusted * 1e3:.3f} mW", flush=True)
 
     text = (f".. Generated by scripts/bank_power.py from the {CORNER} Liberty of {cell['name']} and sign-off's\n"
             f"   activity and per-instance power; do not edit\n\n"
             f"Run {args.run}, typical corner ({CORNER}). Reads and writes are counted per second at\n"
             f"{next(iter(results.values()))['clock_hz'] / 1e6:.2f} MHz, and power is in mW.\n\n"
-            + table(["Bank", "Reads (M/s)", "Writes (M/s)", "Estimate", "Sign-off", "Difference"], rows) + "\n\n"
-            + textwrap.fill(f"The estimate holds the macros' own power (internal and leakage). Sign-off's figure "
-                            f"also holds {switching_sum * 1e3:.3f} mW of switching on the banks' output nets.", width=78) + "\n")
+            + table(["Bank", "Reads (M/s)", "Writes (M/s)", "Estimate", "Independent", "Sign-off", "Difference"], rows)
+            + "\n\n"
+            + textwrap.fill(f"The estimate weights each energy by the cycles that read, write or idle. The "
+                            f"independent column weights the same energies as if the three enables were independent "
+                            f"signals, each state by the product of the enables' duties. Both hold the macros' own "
+                            f"power (internal and leakage); sign-off's figure also holds {switching_sum * 1e3:.3f} mW "
+                            f"of switching on the banks' output nets.", width=78) + "\n\n"
+            + textwrap.fill(f"Block: sign-off's total {block * 1e3:.2f} mW; with the estimate in place of sign-off's "
+                            f"own power of the banks ({own_sum * 1e3:.2f} mW), {adjusted * 1e3:.2f} mW.", width=78)
+            + "\n")
     if args.out:
         os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
         with open(args.out, "w") as handle:

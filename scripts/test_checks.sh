@@ -183,6 +183,15 @@ sed 's/\(u_bank1\.u_macro\.A_REN)" {[0-9.e+]*\) [0-9.e+-]*}/\1 0.3}/' "$ACTIVITY
 expect_fail bank_power_duty "do not give read and write counts" \
   python3 scripts/bank_power.py --activity "$SCRATCH/bank_duty.tcl" --instances "$INSTANCES" --run test
 
+# Bank power: a clock group whose condition repeats another's, so that one
+# enable state has two groups and another none. The per-cycle model sees
+# only the read, write and idle states; the model with independent enables
+# weights all eight and must stop.
+sed 's/when : "!A_MEN  & A_WEN  & !A_REN";/when : "A_MEN  \& A_WEN  \& A_REN";/' "$SRAM_LIB" >"$SCRATCH/bank_state.lib"
+expect_fail bank_power_state "power groups apply in enable state" \
+  python3 scripts/bank_power.py --liberty "$SCRATCH/bank_state.lib" --activity "$ACTIVITY" \
+  --instances "$INSTANCES" --run test
+
 # Address hold check: a delay cell put in front of one A_ADDR pin
 cat >"$SCRATCH/address_hold.py" <<'PYTHON'
 import sys
@@ -241,7 +250,7 @@ PYTHON_EXE=${PYTHON_EXE:-python3}
 expect_fail handoff_gds "FAIL  layer" \
   "$PYTHON_EXE" scripts/handoff_gds.py --compare "$RESULTS/6_final.gds" "$SCRATCH/dropped.gds"
 else
-  echo "NOT RUN bank_power_unknown_pin bank_power_duty address_hold eco_worse handoff_gds: they need a routed block (ROUTED_CASES=1)"
+  echo "NOT RUN bank_power_unknown_pin bank_power_duty bank_power_state address_hold eco_worse handoff_gds: they need a routed block (ROUTED_CASES=1)"
 fi
 
 if ((misses)); then
