@@ -36,10 +36,12 @@ $(HANDOFF)/nampula_dru.gds: $(HANDOFF_RESULTS)/6_final.gds scripts/handoff_gds.p
 	$${PYTHON_EXE:-$(PYTHON)} scripts/handoff_gds.py $< $(HANDOFF_WORK)/nampula_dru.gds
 	mv $(HANDOFF_WORK)/nampula_dru.gds $@
 
-# Copy the sign-off extraction
-$(HANDOFF_SPEFS): $(HANDOFF)/nampula_dru_%.spef: $(HANDOFF_PARASITICS)/%.spef
-	mkdir -p $(@D)
-	cp $< $@
+# Copy the sign-off extraction with its *DATE header line emptied, so that a
+# rebuild gives the same checksum; every other line is copied unchanged
+$(HANDOFF_SPEFS): $(HANDOFF)/nampula_dru_%.spef: $(HANDOFF_PARASITICS)/%.spef scripts/handoff_spef.py
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$(PYTHON) scripts/handoff_spef.py $< $(HANDOFF_WORK)/nampula_dru_$*.spef
+	mv $(HANDOFF_WORK)/nampula_dru_$*.spef $@
 
 # Write the abstract and the netlist
 $(HANDOFF)/nampula_dru.lef $(HANDOFF)/nampula_dru.v &: $(HANDOFF_RESULTS)/6_final.odb flow/scripts/handoff_abstract.tcl

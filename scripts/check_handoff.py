@@ -301,14 +301,23 @@ def read_ports(path):
 
 # SPEF, SDC and GDS
 
-def spef_design(path):
+def spef_header(path):
+    """The design name and the date of a SPEF header."""
+    design = date = None
     with open(need(path)) as handle:
         for number, line in enumerate(handle, 1):
             if line.startswith("*DESIGN "):
-                return line.split(None, 1)[1].strip().strip('"')
+                design = line.split(None, 1)[1].strip().strip('"')
+            elif line.startswith("*DATE"):
+                match = re.fullmatch(r'\*DATE\s+"([^"]*)"\s*', line)
+                if not match:
+                    raise Unparsed(f"{path}:{number}: cannot parse {line.strip()!r}")
+                date = match.group(1)
             if number > 50:
                 break
-    raise Unparsed(f"{path}: no *DESIGN in the header")
+    if design is None or date is None:
+        raise Unparsed(f"{path}: no *DESIGN or no *DATE in the header")
+    return design, date
 
 
 def sdc_ports(path):
@@ -426,8 +435,10 @@ def check(directory, def_path):
 
     # Check the parasitics and constraints name this design's ports
     for corner in CORNERS:
-        design = spef_design(os.path.join(directory, f"{DESIGN}_{corner}.spef"))
+        design, date = spef_header(os.path.join(directory, f"{DESIGN}_{corner}.spef"))
         item(design == DESIGN, f"{corner}: SPEF design {design}")
+        # An empty date, so that a rebuild reproduces the checksum
+        item(date == "", f"{corner}: SPEF header date empty, {date!r}")
     for mode in MODES:
         clocks, names = sdc_ports(os.path.join(directory, f"{DESIGN}.{mode}.sdc"))
         unknown = sorted(names - set(lef_directions))

@@ -170,6 +170,11 @@ expect_fail bank_power_unparsed "cannot parse 'values (37.8200) 12;'" \
   python3 scripts/bank_power.py --liberty "$SCRATCH/bank_garbled.lib" --activity "$ACTIVITY" \
   --instances "$INSTANCES" --run test
 
+# Hand-off SPEF copy: a header without a date line
+printf '*SPEF "ieee 1481-1999"\n*DESIGN "nampula_dru"\n*VENDOR "test"\n*NAME_MAP\n*1 a\n' >"$SCRATCH/undated.spef"
+expect_fail handoff_spef_undated "0 \*DATE lines in the header" \
+  python3 scripts/handoff_spef.py "$SCRATCH/undated.spef" "$SCRATCH/undated_copy.spef"
+
 # Cases that need a routed block and its sign-off run, which CI does not
 # build. make signoff runs them with ROUTED_CASES=1.
 if [[ ${ROUTED_CASES:-0} == 1 ]]; then
@@ -249,8 +254,20 @@ PYTHON_EXE=${PYTHON_EXE:-python3}
 "$PYTHON_EXE" "$SCRATCH/drop_shape.py" "$RESULTS/6_final.gds" "$SCRATCH/dropped.gds" >"$SCRATCH/drop_shape.log" 2>&1
 expect_fail handoff_gds "FAIL  layer" \
   "$PYTHON_EXE" scripts/handoff_gds.py --compare "$RESULTS/6_final.gds" "$SCRATCH/dropped.gds"
+
+# Hand-off check: the views with one SPEF copied with its header date
+HANDOFF_DEF=${HANDOFF_DEF:-build/flow/results/ihp-sg13g2/nampula_dru/eco2/6_final.def}
+rm -rf "$SCRATCH/handoff_dated"
+mkdir -p "$SCRATCH/handoff_dated"
+for view in build/handoff/*; do
+  ln -s "$PWD/$view" "$SCRATCH/handoff_dated/"
+done
+rm -f "$SCRATCH/handoff_dated/nampula_dru_typ_1p20V_25C.spef"
+cp "$SIGNOFF_DIR/parasitics/typ_1p20V_25C.spef" "$SCRATCH/handoff_dated/nampula_dru_typ_1p20V_25C.spef"
+expect_fail handoff_spef_dated "FAIL  typ_1p20V_25C: SPEF header date empty" \
+  python3 scripts/check_handoff.py --dir "$SCRATCH/handoff_dated" --def "$HANDOFF_DEF"
 else
-  echo "NOT RUN bank_power_unknown_pin bank_power_duty bank_power_state address_hold eco_worse handoff_gds: they need a routed block (ROUTED_CASES=1)"
+  echo "NOT RUN bank_power_unknown_pin bank_power_duty bank_power_state address_hold eco_worse handoff_gds handoff_spef_dated: they need a routed block (ROUTED_CASES=1)"
 fi
 
 if ((misses)); then
