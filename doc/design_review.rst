@@ -254,7 +254,9 @@ r19, and the reading of the 1.0 release added R4-6 to R4-9.
      - serious
      - Bank power is carried as fixed. The integration notes quote the
        Liberty's power groups and compare an estimate from read and write
-       counts with sign-off's figure.
+       counts with sign-off's figure, which weights the enable states as if
+       the enables were independent and so counts about half the banks'
+       power.
      - ``make bank-power`` (integration notes), release record
    * - R4-2
      - Lane 3's first cycle keeps 0.676 ns. A gate on ``A_CLK`` or on the
@@ -263,7 +265,7 @@ r19, and the reading of the 1.0 release added R4-6 to R4-9.
      - serious
      - Macro clocks and read-data registers stay on the ungated tree.
      - ``make clock-tree`` after the tree stage and ``recurrence-routed``,
-       runs r21 to r23
+       runs r21 to r25
    * - R4-3
      - A synthesis-inferred gate, or a test enable tied low, stops shift for
        its flops while equivalence with ``scan_en`` at 0 still passes. A
@@ -271,7 +273,7 @@ r19, and the reading of the 1.0 release added R4-6 to R4-9.
      - serious
      - Only ``dru_clock_gate`` instances in the RTL, test enable on
        ``scan_en``, open while ``rst_n`` is asserted.
-     - routed scan flush of all eight chains and sign-off's gatesim, run r23
+     - routed scan flush of all eight chains and sign-off's gatesim, runs r23 to r25
    * - R4-4
      - Gating what is idle most of the time picks the depth input and ISP
        output registers. A gated branch 0.27 to 0.33 ns off the mean breaks
@@ -279,7 +281,7 @@ r19, and the reading of the 1.0 release added R4-6 to R4-9.
      - serious
      - Registers on port paths stay ungated.
      - port arrivals by ``make clock-tree`` after the tree stage, sign-off's
-       clocks check, runs r22 and r23
+       clocks check, runs r22 to r25
    * - R4-5
      - Dont-touch spare flops stop the tree builder, spares placed before
        stitching join the chains, and 1% of all instances with fill is four
@@ -313,5 +315,9 @@ r19, and the reading of the 1.0 release added R4-6 to R4-9.
      - The release record's GDS checksum could not be reproduced, since the
        header holds the write time.
      - minor
-     - The hand-off GDS is written without header dates.
-     - ``check_handoff.py``, release record
+     - The hand-off GDS is written without header dates. Run r24 rebuilt
+       every view on another machine and matched all but the SPEFs, whose
+       copies keep the extraction's ``*DATE`` line; the copies now have an
+       empty date.
+     - ``check_handoff.py`` (header dates of the GDS and the SPEFs), the
+       view checksums of runs r24 and r25, release record

@@ -8,9 +8,10 @@ need to place it in the chip, feed it, time it and test it. The ports and
 their protocol are given in the interface description (Nampula-DRU
 interface, section "Ports").
 
-The figures below come from run r23, the routed block of release 1.1 after
-its two ECO rounds (variant ``eco2``), which is the database that sign-off judges. Each
-table names the run that gave it.
+The figures below come from run r25, the routed block of release 1.1 after
+its two ECO rounds (variant ``eco2``), which is the database that sign-off
+judges. Runs r23 and r24 built the same block from the same flow inputs and
+gave the same figures. Each table names the run that gave it.
 
 .. include:: tables/status.inc
 
@@ -19,7 +20,9 @@ Changes in release 1.1
 
 Release 1.1 keeps the outline, the pins, the modes, the port budgets and
 the function of release 1.0, and lowers the ``workload`` power from 64.86
-to 36.30 mW. The clock tree was rebuilt with smaller buffers and 133 clock
+to 36.30 mW by sign-off's figure, or to 46.80 mW with the row banks' reads
+and writes counted cycle by cycle (see "Row bank power"; budget the larger
+figure). The clock tree was rebuilt with smaller buffers and 133 clock
 gates, so you must take again from this release:
 
 * the clock insertion delay at each corner, which the chip's tree balances
@@ -27,12 +30,14 @@ gates, so you must take again from this release:
   fast corners, against 2.079, 1.332 and 0.912 ns in release 1.0, see
   "Clock"),
 * the Liberty views, whose clock and port arcs changed with the tree,
-* the power figure for the chip's budget, and the drop figures (see
-  "Power" and "Supply"),
+* the power figure for the chip's budget, 46.80 mW with the row banks
+  counted by their cycles, and the drop figures (see "Power", "Row bank
+  power" and "Supply"),
 * the GDS, LEF, netlist and SPEF, which now hold the spare cells.
 
-The hand-off GDS is written without header dates, so a rebuild of the same
-commit gives the same checksum.
+The hand-off GDS is written without header dates and the SPEFs with an
+empty header date, so a rebuild of the same commit gives the same checksum
+for every view (runs r24 and r25, release record).
 
 Placement and pins
 ------------------
@@ -77,6 +82,9 @@ Power
 The power is an estimate as well. It is computed at the typical corner
 only, the activity comes from a simulation without cell delays, so glitch
 power is left out, and the macros' share comes from their Liberty view.
+The table's row bank figure is sign-off's, which counts about half of the
+banks' reads and writes (next section): with the banks counted by their
+cycles, the block takes 46.80 mW.
 
 Row bank power
 ~~~~~~~~~~~~~~
@@ -126,8 +134,8 @@ enabled only in cycles that read or write them. Gating a bank's clock or
 enables therefore recovers no power, so the bank power is carried as fixed in
 release 1.1.
 
-``make bank-power RELEASE_RUN=r23`` estimates each bank's power from its
-reads and writes in sign-off's activity of run r23. The reads per second are
+``make bank-power RELEASE_RUN=r25`` estimates each bank's power from its
+reads and writes in sign-off's activity of run r25. The reads per second are
 ``A_REN``'s duty times the clock rate, and the writes ``A_WEN``'s duty times
 the clock rate. This holds because ``A_MEN``'s duty equals the sum of the
 other two in every bank, and the script stops if it does not. Each pin's
@@ -137,13 +145,25 @@ groups is weighted by the share of cycles in which its condition holds.
 .. include:: tables/bank_power.inc
 
 The estimate is 93% above sign-off's figure for each bank, 21.59 against
-11.17 mW for the eight (run r19 gave 21.79 against 11.37 mW). The cause of
-the difference was not resolved, and neither figure was compared with a
-simulation of the macro. The power table above and its total use sign-off's
-11.17 mW, so allow up to about 10.4 mW more for the banks in the chip's
-power budget.
+11.17 mW for the eight. The independent column gives the cause. Weighting
+the same energies by the product of the three enables' duties, as if the
+enables were independent signals, gives 1.387 mW a bank, which is
+sign-off's internal power of each bank (1.386 mW) to 0.02%. The enables are
+not independent: ``A_MEN`` is high exactly when ``A_REN`` or ``A_WEN`` is.
+A read cycle therefore comes with ``A_REN``'s duty (0.481 in every bank),
+while the product ``A_MEN & !A_WEN & A_REN`` gives 0.521 x 0.960 x 0.481 =
+0.240, and the write cycles likewise. Sign-off's figure so counts about half
+of the banks' reads and writes at their full energy. The per-cycle estimate
+follows from the Liberty's energies and the cycles counted in the
+simulation, so it is the figure to budget. With it in place of sign-off's
+own power of the banks, the block takes 46.80 mW on the ``workload`` run at
+the typical corner, against sign-off's 36.30 mW, and stays within the
+release 1.1 target of 48.0 mW by 1.2 mW (the block line under the table).
+Neither figure was compared with a simulation of the macro. The same
+weighting applies wherever a standard cell's power depends on the state of
+correlated inputs; that was not estimated.
 
-The enables of the eight banks have the same duties in runs r19 and r23. Sign-off's
+The enables of the eight banks have the same duties in runs r19 and r25. Sign-off's
 figures for the banks therefore differ only by the switching on their output
 nets, and agree with each other to 0.5%.
 
@@ -225,7 +245,10 @@ clock pin with the block's own timing.
 
 .. include:: tables/liberty_arcs.inc
 
-The views of run r23 were written by ``make handoff`` at the end of that run.
+The views of run r25 were written by ``make handoff`` at the end of that run.
+Their SPEFs are sign-off's extraction with the header date emptied, and the
+GDS is written without header dates, so a rebuild gives the same checksums
+(release record).
 Views written before commit addad1f (run r14 and earlier) counted the flow's
 20 fF output load twice in their clock-to-output arcs and read 0.03 to
 0.09 ns slow on ``m_isp_tvalid``.
@@ -275,7 +298,7 @@ To test the block, set ``test_mode`` high and keep it there. Shift with
 for the capture cycles. The clock gates take ``scan_en`` as their test
 enable, so every register is clocked while you shift. The SRAM macros are not
 on the chains, and their enables are held low while ``scan_en`` is high.
-Every chain of the run r23 netlist shifts clean in simulation.
+Every chain of the run r25 netlist shifts clean in simulation.
 
 Spare cells
 -----------
@@ -367,7 +390,7 @@ report and the routed database of that run.
 What was not run
 ----------------
 
-For run r23:
+For run r25:
 
 * The views have not been used in a chip-level timing run. Of their arcs,
   only those in the table above were compared with the block's own timing.
@@ -378,7 +401,9 @@ For run r23:
 * Power and IR drop were computed at the typical corner only.
 * The row bank estimate rests on the Liberty energies and sign-off's enable
   duties only. Neither it nor sign-off's bank figure was compared with a
-  simulation of the macro itself.
+  simulation of the macro itself. Sign-off's power weights every cell's
+  state-dependent energies by the product of its inputs' duties; beyond the
+  row banks, the error this brings for correlated inputs was not estimated.
 * The scan chains were shifted in simulation. No test patterns were
   generated, so there is no fault coverage, and capture was timed at 25 MHz
   only.

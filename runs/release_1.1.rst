@@ -1,9 +1,10 @@
 Release 1.1
 ===========
 
-Nampula-DRU 1.1 is the routed block of run r23, variant ``eco2``. It keeps
+Nampula-DRU 1.1 is the routed block of run r25, variant ``eco2``. It keeps
 the function, outline, pins, modes and port budgets of release 1.0 and
-lowers the ``workload`` power from 64.86 to 36.30 mW with a planned clock
+lowers the ``workload`` power from 64.86 to 36.30 mW by sign-off's figure
+(46.80 mW with the row banks counted by their cycles) with a planned clock
 tree and 133 RTL clock gates. It adds 324 spare cells for metal-only
 changes.
 
@@ -14,27 +15,30 @@ Commits and runs
 Item                             Value
 ================================ ===========================================
 Release 1.0                      run r19 at 8d81e16, released at 409fe30
-Build commit                     d439cb3 (run r23, ``make signoff`` from a
-                                 clean clone, empty ``build/`` and ``HOME``)
-Project checks again             8096aae and later, on r23's database: the
-                                 floorplan check, the clock report and every
-                                 bad-input case (``runs/r23_make_signoff_clean.rst``)
+Build commit                     cb5088a (run r25, ``make signoff`` from a
+                                 clean clone, empty ``build/`` and ``HOME``;
+                                 every project check passed in the run)
+Earlier builds of the same flow  r23 at d439cb3 (two own checks then failed
+                                 on the spare cells and were corrected), r24
+                                 at 933e30f on another machine; both gave
+                                 r25's figures
 Release command                  ``signoff run signoff/nampula_dru.toml
-                                 --release -j 8`` on r23's build at
-                                 8096aae (with r23's ``runs/signoff.csv``),
+                                 --release -j 8`` on r25's build at
+                                 cb5088a (with r25's ``runs/signoff.csv``),
                                  its own output folder
 Steps                            r20 (ECO round, address hold, GDS), r21
-                                 (planned tree alone), r23 (all)
-Cores and run time               8 cores; r23 2 h 54 min, release run
-                                 about 11 min
-CI                               ``.ci/run`` on a fresh clone of b6fb1e5,
-                                 empty ``HOME``: passed in 688 s
+                                 (planned tree alone), r23 to r25 (all)
+Cores and run time               8 cores; r25 1 h 30 min, release run
+                                 7 min 8 s
+CI                               ``.ci/run`` on a fresh clone of 933e30f,
+                                 empty ``HOME``: passed in 470 s; on the
+                                 release commit: see the README
 ================================ ===========================================
 
 Verdict lines
 -------------
 
-Run r23:
+Run r25 (``runs/r25_release_make_signoff.rst``):
 
 .. code-block:: text
 
@@ -42,25 +46,18 @@ Run r23:
    PASS sign-off
    PASS scan shift through every chain
    PASS four-state reset check
-   FAIL floorplan and scan targets
+   PASS floorplan and scan targets
    PASS routed recurrence slack
-   FAIL clock arrival at the recurrence and port registers
+   PASS clock arrival at the recurrence and port registers
    PASS hand-off views
-
-The two failures were in the project's own scripts, which did not yet
-expect the spare cells. Both were corrected and pass on the same database:
-
-.. code-block:: text
-
-   FLOORPLAN CHECK PASS
-   CLOCK slow ports            PINS   84 LATE 1.942 2.172 2.477 SKEW 0.535 ...
-   TEST PASS
+   PASS own checks on bad inputs, routed cases included
+   SIGN-OFF RUN: every step passed (2181 s)
 
 The release run:
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 753 s
+   PASS  drc          3 of 3 items passed, 384 s
    PASS  goals        6 of 6 items passed, 0 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS nampula_dru: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
@@ -72,10 +69,12 @@ Main figures
 ------------
 
 ============================================ ==================== ====================
-Figure                                       1.1 (r23)            1.0 (r19)
+Figure                                       1.1 (r25)            1.0 (r19)
 ============================================ ==================== ====================
 ``workload`` power, typical corner (target   36.30 mW             64.86 mW
-48.0 mW)
+48.0 mW), sign-off
+the same with the row banks counted by       46.80 mW             not estimated
+their cycles
 setup slack, worst mode and corner           +0.209 ns            +0.053 ns
 hold slack, worst mode and corner            +0.038 ns            +0.052 ns
 clock slew (150 ps) and port skew (0.5 ns)   113 ps, 0.281 ns     68 ps, 0.242 ns
@@ -93,23 +92,27 @@ throughput, cycles per 1,000 pixels          2,999.4              2,999.4
 ============================================ ==================== ====================
 
 Power by group, from sign-off's per-instance report of each run
-(``scripts/power_groups.py``):
+(``scripts/power_groups.py``; run r25's report is the same file as r23's
+and r24's):
 
 .. include:: r23_power_groups.inc
 
-The row banks are carried as fixed (review row R4-1). An estimate from their
-read and write counts gives about twice sign-off's figure, which the
-integration notes discuss ("Row bank power").
+The row banks are carried as fixed (review row R4-1). Sign-off weights
+their per-state energies by the product of the three enables' duties, as
+if the enables were independent, which reproduces its bank figure to
+0.02%; counted by their read and write cycles, the banks take 21.59 mW
+rather than 11.17 mW (integration notes, "Row bank power").
 
 Hand-off views
 --------------
 
 ``make signoff`` built the views at its end, and ``scripts/check_handoff.py``
-passed on them (``check_handoff: all passed``). The GDS is written without
-header dates: writing it again from r23's ``6_final.gds`` with
-``scripts/handoff_gds.py`` gave the same SHA-256. ``make integration-tables
-recurrence-table bank-power RELEASE_RUN=r23`` then wrote the tables of the
-integration notes.
+passed on them (``check_handoff: all passed``), with empty header dates in
+the GDS and the SPEFs. Run r24 built the GDS, LEF, netlist, Liberty views
+and SDCs with the checksums below on another machine; its SPEFs differed
+only in the header date, and copied with the date emptied they gave r25's
+checksums. ``make integration-tables recurrence-table bank-power
+RELEASE_RUN=r25`` then wrote the tables of the integration notes.
 
 ==================================== ============= =================
 View                                 Bytes         SHA-256 (first 16)
@@ -120,9 +123,9 @@ View                                 Bytes         SHA-256 (first 16)
 ``nampula_dru_slow_1p08V_125C.lib``  51,231        5a9a722f1136b330
 ``nampula_dru_typ_1p20V_25C.lib``    51,221        3874a15d9a57e564
 ``nampula_dru_fast_1p32V_m40C.lib``  51,232        1b424417b3d40d41
-``nampula_dru_slow_1p08V_125C.spef`` 33,235,257    a582796f1220bfb8
-``nampula_dru_typ_1p20V_25C.spef``   33,235,254    b47449915eb154d2
-``nampula_dru_fast_1p32V_m40C.spef`` 33,235,257    d13153dedaaa1af3
+``nampula_dru_slow_1p08V_125C.spef`` 33,235,221    7ec44d962062de5f
+``nampula_dru_typ_1p20V_25C.spef``   33,235,218    69de8fa6d737426a
+``nampula_dru_fast_1p32V_m40C.spef`` 33,235,221    eb06e6559a2a13ef
 ``nampula_dru.func.sdc``             59,574        2f79b03897eef865
 ``nampula_dru.scan.sdc``             59,594        fc9e3486d4d3a368
 ==================================== ============= =================
@@ -133,8 +136,8 @@ Liberty views and the power (integration notes, "Changes in release 1.1").
 What was not run
 ----------------
 
-* A second clean rebuild of the release commit was not run, so the
-  checksums above were reproduced for the GDS writer only.
+* The SPEF checksums were reproduced by r25 against r24's extraction with
+  the date emptied, not by a third build of cb5088a.
 * The views have not been used in a chip-level timing run.
 * Neither crosstalk nor dynamic IR drop was analysed, and no
   electromigration limit was checked. Power and IR drop rest on the typical

@@ -24,3 +24,5 @@ r19,8d81e16,make signoff (clean) SIGNOFF PASS,0.053,0.000,0.052,0,0,1209347,3224
 r20,312e2bc,ECO round one on r19's base (sign-off timing only),0.072,0.000,0.049,,,,,
 r21,48b68fd,planned clock tree on r19's placement to eco2 (sign-off parasitics slack clocks electrical power),0.187,0.000,0.049,0,,1169650,31901,63.10
 r23,d439cb3,make signoff (clean) SIGNOFF PASS,0.209,0.000,0.038,0,0,1164138,29653,62.80
+r24,933e30f,make signoff (clean; repeat of r23's flow on another machine) SIGNOFF PASS,0.209,0.000,0.038,0,0,1164138,29653,62.80
+r25,cb5088a,make signoff (clean; release 1.1 sources) SIGNOFF PASS,0.209,0.000,0.038,0,0,1164138,29653,62.80

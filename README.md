@@ -10,20 +10,29 @@ standard cells after routing. The design is one level: there is no hardened
 partition inside it.
 
 **Release 1.1 (power recovery).** `make signoff` from a clean clone of
-commit `d439cb3`, with an empty `build/` and `HOME`, gave SIGNOFF PASS for
-`nampula_dru` in both modes at all three corners (run r23, eight cores):
-28 checks pass, six do not apply, `signoff/pending` is empty, and the power
-goal of 48.0 mW is met with 36.30 mW for the `workload` run (64.86 mW in
-release 1.0). Two of the project's own checks failed in that run on the
-spare cells, which their scripts did not yet expect: the floorplan check's
-spare share bar and the clock report, which asked for an arrival at the
-spare flops' tied clock pins. Both scripts were corrected (commits
-`8d04ba0` and `9f56a41`) and pass on the same database, and the routed
-bad-input cases were run on it as well (`runs/r23_make_signoff_clean.rst`).
-The release is cut from this database: `signoff run
+commit `cb5088a`, with an empty `build/` and `HOME`, gave SIGNOFF PASS for
+`nampula_dru` in both modes at all three corners (run r25, eight cores,
+1 h 30 min): 28 checks pass, six do not apply, `signoff/pending` is empty,
+and the power goal of 48.0 mW is met with sign-off's 36.30 mW for the
+`workload` run (64.86 mW in release 1.0). Every project check passed in the
+same run: the scan flush of all eight chains, the four-state reset check,
+the floorplan and scan check, the routed recurrence slack, the clock
+report, the hand-off views with their check and every bad-input case,
+routed ones included (`runs/r25_release_make_signoff.rst`). Runs r23 and
+r24 built the same block from the same flow inputs and gave the same
+figures, and r24, on another machine, the same hand-off views byte for
+byte but for the SPEFs' header date, which r25's copies leave empty.
+The release is cut from r25's database: `signoff run
 signoff/nampula_dru.toml --release` on it gave SIGNOFF PASS (29 checks
 pass, the record and goals checks among them), and `runs/release_1.1.rst`
 records the release.
+
+Sign-off's power counts only about half of the row banks' reads and
+writes: it weights the banks' per-state energies as if their three enables
+were independent, while the memory enable is high exactly when a read or
+a write enable is. Counted cycle by cycle, the banks take 21.59 mW rather
+than 11.17 and the block 46.80 mW, which also meets the 48.0 mW target
+(`doc/integration.rst`, "Row bank power"). Budget 46.80 mW.
 
 What changed from 1.0, without a change of function (the locked bench,
 gatesim, `equiv` and `rtl` pass, and the model is unchanged):
@@ -39,8 +48,9 @@ gatesim, `equiv` and `rtl` pass, and the model is unchanged):
   (`doc/integration.rst`, "Spare cells").
 * The ECO round is checked against its input, and the hold repair keeps off
   the address segment after the lane muxes (`runs/r20_eco_round.rst`).
-* The hand-off GDS is written without header dates, so its checksum
-  repeats on a rebuild.
+* The hand-off GDS is written without header dates and the SPEFs with an
+  empty header date, so every view's checksum repeats on a rebuild
+  (runs r24 and r25).
 
 To rebuild release 1.0, check out `409fe30` (its release commit, with the
 sources of run r19 at `8d81e16`) and run `make signoff` there.
@@ -56,9 +66,10 @@ cut from this database: `signoff run signoff/nampula_dru.toml --release` on
 it gave SIGNOFF PASS (29 checks pass, the record check among them), and
 `runs/release_1.0.rst` records the release.
 
-![Routed block, run r23](doc/images/routed.png)
+![Routed block, run r25](doc/images/routed.png)
 
-The picture shows the routed block of run r23 (`make picture`): four lanes
+The picture shows the routed block of run r25 (`make picture`, the same
+bytes as from runs r23 and r24): four lanes
 in a 2 x 2 array on the west, each with bank 0 above and bank 1 below its
 logic channel, the write bus repeaters in the 120 um channel between the
 lane columns, the depth converter, configuration and row writer along the
@@ -66,12 +77,12 @@ north edge, and the output stage in the east strip.
 
 ## Targets and results
 
-Every figure comes from run r23 (commit `d439cb3`, variant `eco2`), with
+Every figure comes from run r25 (commit `cb5088a`, variant `eco2`), with
 release 1.0's figure from run r19 beside it, unless a cell names another
 run. `runs/runs.csv` lists every run, and `runs/*.rst` records each run
 that decided something.
 
-| Target (the specification's) | Release 1.1 (r23) | Release 1.0 (r19) |
+| Target (the specification's) | Release 1.1 (r25) | Release 1.0 (r19) |
 |---|---|---|
 | `clk_core` 7.52 ns at the slow corner, 5% OCV, 225 ps setup uncertainty | met in both modes at all three corners; worst +0.209 ns in func at the slow corner | +0.053 ns |
 | hold at the fast corner, 50 ps uncertainty | met in both modes at all three corners, worst +0.038 ns | +0.052 ns |
@@ -82,7 +93,7 @@ that decided something.
 | pin edges (depth north, color and ISP east) | floorplan check passes | passes |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check and sign-off's routing, DRC and LVS checks pass | pass |
 | static IR drop within 3% per rail | 0.069% on VSS and 0.063% on VDD | 0.137% and 0.088% |
-| `workload` power at the typical corner, release 1.1 target at most 48.0 mW | 36.30 mW (clock tree 9.62, registers 12.33, row banks 11.17, logic 3.18) | 64.86 mW |
+| `workload` power at the typical corner, release 1.1 target at most 48.0 mW | 36.30 mW by sign-off (clock tree 9.62, registers 12.33, row banks 11.17, logic 3.18); 46.80 mW with the row banks counted by their cycles (21.59 mW) | 64.86 mW |
 | slew, capacitance and fanout within Liberty's limits | met; worst slew 0.528 ns on a row bank's `A_ADDR` (limit 0.595), worst capacitance 60.3 fF on a row bank's `A_DOUT` (limit 64) | 0.479 ns, 51.6 fF |
 | clock slew within 150 ps | 113 ps | 68 ps |
 | throughput, at most 3,030 cycles per 1,000 pixels | 2,999.4 | 2,999.4 |
@@ -90,7 +101,7 @@ that decided something.
 | about 31,000 cells | 21,097 synthesized without buffers and ties, 29,653 placed and routed with 324 spare cells (sign-off's count) | 23,517 and 32,244 |
 | coverage 90% of lines and branches | 100% of lines, 98.8% of branches | 100%, 99.0% |
 | mutants | 30 of 30 and 18 of 20 (bars 26 and 14) | the same |
-| DRC and LVS, no waiver | clean (DRC 3,678 s of the run) | clean |
+| DRC and LVS, no waiver | clean (DRC 1,881 s of the run) | clean |
 
 The gating removed the load multiplexers of the gated registers, so the
 cell count fell from 23,517 to 21,097 after synthesis. Nothing was added or
@@ -148,7 +159,8 @@ netlist, the four-state reset check, the floorplan and scan check, the
 per-lane recurrence slack and the clock arrival report on the routed block,
 the clock tree report after the tree stage (`make clock-tree`), the ECO
 round check, the enable activity table, the spare cell table and search,
-and the row bank power estimate.
+and the row bank power estimate with the cause of its difference from
+sign-off's figure.
 Each own check was seen to fail on a bad input (a rotated macro, a wrong
 layer, a missing database or SPEF, a lane without a path, a Liberty without
 a pin or an arc, among others). `signoff/pending` is empty.
@@ -159,11 +171,15 @@ first cycle (`doc/integration.rst`, "Recurrence margin").
 
 Known weaknesses:
 
-* The row banks' power is sign-off's 11.17 mW. An estimate from their read
-  and write counts and the Liberty's energies gives about twice that
-  (21.79 against 11.37 mW in run r19, `make bank-power`). The cause was not
-  resolved, so allow up to about 10.4 mW more in the chip's budget
-  (`doc/integration.rst`, "Row bank power").
+* Sign-off's power figure for the row banks, 11.17 mW, is about half of
+  what their read and write cycles take by the Liberty's energies, 21.59 mW
+  (`make bank-power`). Sign-off weights each enable state by the product of
+  the enables' duties, which reproduces its bank figure to 0.02%; the
+  enables are correlated, since the memory enable is the read or write
+  enable. The block then takes 46.80 mW, within the 48.0 mW target by
+  1.2 mW, and that is the figure to budget (`doc/integration.rst`, "Row
+  bank power"). The same weighting may misstate other cells with correlated
+  inputs; that was not estimated.
 * The gated trees are built mostly of `sg13g2_buf_8`: the tree builder
   gives the branch buffers of each small gated net the root buffer type.
   A root of `sg13g2_buf_4` cut the tree's estimate by about 2 mW on the
@@ -176,7 +192,7 @@ Known weaknesses:
   segment from the muxes to `A_ADDR`, which the check after the tree stage
   holds (`runs/r20_eco_round.rst`), and every lane keeps over 1.6 ns in the
   second cycle.
-* Five bad-input cases of `scripts/test_checks.sh` need a routed block and
+* Seven bad-input cases of `scripts/test_checks.sh` need a routed block and
   its sign-off run, so CI does not run them; `make signoff` does.
 * Single nets extract up to 40% heavier than the flow's estimate in the
   lanes' dense logic, so sign-off's setup on the routed base is 0.35 ns
@@ -234,7 +250,7 @@ and Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI run: the model checks, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, the recurrence report, the four-state reset check and the scan flush |
-| `make signoff` | every stage from the sources to GDS, both ECO rounds (each checked against its input), the full sign-off run, and the project's own checks, hand-off views and routed bad-input cases on the result; it took 7,548 s on eight cores in r19 |
+| `make signoff` | every stage from the sources to GDS, both ECO rounds (each checked against its input), the full sign-off run, and the project's own checks, hand-off views and routed bad-input cases on the result; it took 1 h 30 min on eight cores in r25 (7,548 s in r19) |
 | `tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `python3 -m unittest discover -s model` | the reference model's own checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, each from the stage before (variant `base`) |
