@@ -30,9 +30,9 @@ Steps                            r20 (ECO round, address hold, GDS), r21
                                  (planned tree alone), r23 to r25 (all)
 Cores and run time               8 cores; r25 1 h 30 min, release run
                                  7 min 8 s
-CI                               ``.ci/run`` on a fresh clone of 933e30f,
-                                 empty ``HOME``: passed in 470 s; on the
-                                 release commit: see the README
+CI                               ``.ci/run`` on a fresh clone of af9e21d
+                                 (this record before this line), empty
+                                 ``HOME``, four cores: passed in 498 s
 ================================ ===========================================
 
 Verdict lines

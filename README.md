@@ -25,7 +25,8 @@ byte but for the SPEFs' header date, which r25's copies leave empty.
 The release is cut from r25's database: `signoff run
 signoff/nampula_dru.toml --release` on it gave SIGNOFF PASS (29 checks
 pass, the record and goals checks among them), and `runs/release_1.1.rst`
-records the release.
+records the release. CI (`.ci/run` on a fresh clone with an empty `HOME`)
+passed on `af9e21d`, the commit with these records, in 498 s.
 
 Sign-off's power counts only about half of the row banks' reads and
 writes: it weights the banks' per-state energies as if their three enables
