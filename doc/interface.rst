@@ -19,7 +19,7 @@ Port                Dir   Width Edge    Meaning
 =================== ===== ===== ======= ==========================================================
 ``clk_core``        in    1     south   133 MHz clock (7.52 ns)
 ``rst_n``           in    1     south   reset, active low, asserted asynchronously
-``s_depth_tdata``   in    16    north   depth in millimeters (0 is invalid), or a configuration word
+``s_depth_tdata``   in    16    north   depth in millimeters (0 is invalid, and 65,535 from release 1.2), or a configuration word
 ``s_depth_tuser``   in    2     north   bit 0 frame start, bit 1 configuration word
 ``s_depth_tlast``   in    1     north   last pixel of a depth row
 ``s_depth_tvalid``  in    1     north   word offered
@@ -67,12 +67,19 @@ Each pixel is converted to a 12-bit disparity in 8.4 fixed point:
 
 .. code-block:: text
 
-   d = 0                             if z = 0
+   d = 0                             if z = 0 or z = 65535 (0xFFFF)
    d = 4095                          if 2K + z >= 2 * 4096 * z
    d = floor((2K + z) / (2z))        otherwise
 
 This is round(K / z) with ties rounded up, saturated to 4,095. K is the
 24-bit unsigned register value below, so it already carries the 8.4 scale.
+
+A depth of 65,535 (0xFFFF) is invalid from release 1.2 and converts to
+disparity 0, as a depth of 0 does. Release 1.1 converts it as a depth, to
+round(K / 65535), which is 1 or more for K of 32,768 or more. Only depth
+pixels change: a configuration word of 0xFFFF still writes register 15,
+which is ignored. The farthest valid depth is 65,534, and on ``m_isp_``
+65,535 keeps its meaning, the saturated depth of a far surface.
 
 Configuration registers
 -----------------------

@@ -38,7 +38,8 @@ Unit                          Module               Job
 ============================= ==================== ====================================================
 configuration                 ``dru_config``       depth port register, configuration words, shadow and
                                                    active sets, dropping while unpaired, converter credits
-depth converter               ``dru_reciprocal``   d = round(K / z), one word a cycle, no stall
+depth converter               ``dru_reciprocal``   d = round(K / z), one word a cycle, no stall; from
+                                                   release 1.2, d = 0 for z = 65,535 as for z = 0
 row writer                    ``dru_row_writer``   writer FIFO, packs four disparities a word, pads rows,
                                                    drives the write bus
 row control                   ``dru_row_control``  bank states, frame pairing, line requests, row dispatch
@@ -177,8 +178,9 @@ Port                   Dir   Meaning
 ``in_den``             in    ``DEN_W`` bits, z or d
 ``in_side``            in    ``SIDE_W`` bits, carried unchanged
 ``out_valid``          out   exactly ``LATENCY`` cycles after ``in_valid``
-``out_quo``            out   ``Q_W`` bits: 0 if the divisor is 0, 2^Q_W - 1 if
-                             2K + den >= 2 * 2^Q_W * den, else floor((2K + den) / 2den)
+``out_quo``            out   ``Q_W`` bits: 0 if the divisor is 0 (or all ones with
+                             ``ONES_INVALID``), 2^Q_W - 1 if 2K + den >= 2 * 2^Q_W * den,
+                             else floor((2K + den) / 2den)
 ``out_side``           out   ``in_side`` of the same word
 ====================== ===== ============================================================
 
@@ -187,6 +189,21 @@ It is a restoring divider with ``BITS_PER_STAGE`` quotient bits a stage and
 saturation stage). It has no stall: a word that enters leaves ``LATENCY``
 cycles later. The depth converter has ``NUM_W`` 24, ``DEN_W`` 16, ``Q_W`` 12.
 The output converter has ``NUM_W`` 24, ``DEN_W`` 12, ``Q_W`` 16.
+
+**Release 1.2: a depth of all ones.** From release 1.2 the depth converter
+gives disparity 0 for a depth of 65,535 (0xFFFF), as it does for a depth of
+0. Release 1.1 converts 65,535 as a depth, to round(K / 65535), which is not
+0 for K of 32,768 or more. The change is metal-only on release 1.1's layout.
+The parameter ``ONES_INVALID`` (default 0) is set only on the depth
+converter. There stage 0 tests ``den_q`` for all ones after the zero test
+and then loads the divisor as it is, a cleared remainder, and a cleared
+dividend except bit 8, which keeps the sum. Release 1.1's synthesis left the
+zero test off that bit, so the gate change keeps it too, and it cannot reach
+the quotient over a divisor of all ones with a cleared remainder: the
+quotient is 0. The output converter keeps ``ONES_INVALID`` at 0 and
+synthesizes as in release 1.1, since its divisor is a disparity and 4,095 is
+the saturated near surface. Latency, throughput, flow control and the
+configuration words do not change.
 
 **dru_lane** (parameters ``LANE``, ``LANES``)
 

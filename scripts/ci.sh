@@ -37,6 +37,13 @@ python3 -m unittest discover -s model
 step "sign-off: lock, design, bench, coverage and mutants"
 signoff run signoff/nampula_dru.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES"
 
+# Release 1.2's depth ECO is a patch on a copy, with its own cases
+step "ECO copy: patched RTL, model checks and cases"
+make eco-copy
+
+step "ECO sign-off: design, bench, coverage and mutants in the copy"
+make eco-function NUM_CORES="$NUM_CORES"
+
 step "flow through placement, with its checks"
 make place NUM_CORES="$NUM_CORES"
 
@@ -57,5 +64,8 @@ make scan-flush
 
 step "checks fail on bad inputs"
 scripts/test_checks.sh
+
+step "ECO checks fail on bad inputs"
+make eco-test-checks NUM_CORES="$NUM_CORES"
 
 step "done"
