@@ -33,9 +33,15 @@ LANE_BANK = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane.*u_bank(\d)\.u_macro$")
 SPARE = re.compile(r"^spare_(g\d+)_([a-z0-9]+)_\d+$")
 # About 1% of the routed block's cells, read at placement: the tree and the
 # hold repair add about 11% more cells after it (29,054 placed, 32,244
-# routed in run r19), so 0.8 to 1.2% of the routed count is 0.9 to 1.35% here
+# routed in run r19), so 0.8 to 1.2% of the routed count is 0.9 to 1.35% here.
+# A final database reads lower against the same bar, 1.11% in release 1.1.
 SPARE_SHARE = (0.9, 1.35)
 TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
+# The tree, the repair buffers and the spares raise the floorplan's 52.23%
+# to 62.79% in release 1.1's routed block, and a metal-only change adds no
+# cell, so its final database must stay near that figure
+FINAL_UTILIZATION = (62.0, 64.0)
+PHYSICAL_ONLY = ("CORE_SPACER", "CORE_ANTENNACELL")
 
 failures = []
 
@@ -125,7 +131,11 @@ def check_config(settings):
     item(halo == [HALO_UM, HALO_UM], f"MACRO_PLACE_HALO is {settings['MACRO_PLACE_HALO']}, planned {HALO_UM:g} {HALO_UM:g}")
 
 
-def check_outline(floorplan):
+def is_physical_only(inst):
+    return inst.getMaster().getType() in PHYSICAL_ONLY
+
+
+def check_outline(floorplan, final=False):
     print("-- outline", flush=True)
     die = floorplan.getDieArea()
     core = floorplan.getCoreArea()
@@ -134,9 +144,16 @@ def check_outline(floorplan):
     item(ASPECT[0] <= aspect <= ASPECT[1],
          f"die {width:.2f} x {height:.2f} um, aspect {aspect:.4f} within {ASPECT[0]}..{ASPECT[1]}")
 
-    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in floorplan.getInsts())
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+               for inst in floorplan.getInsts() if not is_physical_only(inst))
     core_area = core.dx() * core.dy()
     utilization = 100.0 * area / core_area
+    if final:
+        item(FINAL_UTILIZATION[0] <= utilization <= FINAL_UTILIZATION[1],
+             f"utilization in the final database {utilization:.2f}% within "
+             f"{FINAL_UTILIZATION[0]:g}..{FINAL_UTILIZATION[1]:g}% "
+             f"({area / 1e6:.0f} of {core_area / 1e6:.0f} um2, filler and antenna cells left out)")
+        return
     item(UTILIZATION[0] <= utilization <= UTILIZATION[1],
          f"utilization at the floorplan {utilization:.2f}% within {UTILIZATION[0]:g}..{UTILIZATION[1]:g}% "
          f"({area / 1e6:.0f} of {core_area / 1e6:.0f} um2)")
@@ -293,7 +310,7 @@ def check_layers(block):
         item(pin_layers == {"TopMetal1"}, f"{name} pins on {', '.join(sorted(pin_layers)) or 'nothing'}, planned TopMetal1")
 
 
-def check_scan(block):
+def check_scan(block, taken=None):
     print("-- scan", flush=True)
     flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName())]
     plain = [inst for inst in flops if inst.getMaster().getName() != SCAN_FLOP]
@@ -303,7 +320,11 @@ def check_scan(block):
 
     all_scan = {inst.getName(): inst for inst in flops if inst.getMaster().findMTerm("SCD") is not None}
     spare_flops = {name for name in all_scan if SPARE.match(name)}
-    scan = {name: inst for name, inst in all_scan.items() if name not in spare_flops}
+
+    # Count a taken spare flop as a scan flop, which must sit on a chain
+    joined = spare_flops & taken if taken is not None else set()
+    free_flops = spare_flops - joined
+    scan = {name: inst for name, inst in all_scan.items() if name not in free_flops}
     enable_open = [name for name, inst in scan.items()
                    if source_port(inst.findITerm("SCE").getNet()) != "scan_en"]
     item(scan and not enable_open, f"every scan flop's SCE comes from scan_en ({len(enable_open)} not)")
@@ -338,8 +359,9 @@ def check_scan(block):
                 end = []
                 break
             inst = shift[0].getInst()
-            if inst.getName() in spare_flops:
-                item(False, f"chain {k} reaches spare flop {inst.getName()}")
+            if inst.getName() in free_flops:
+                unlisted = ", which the taken list does not name" if taken is not None else ""
+                item(False, f"chain {k} reaches spare flop {inst.getName()}{unlisted}")
             if inst.getName() in visited:
                 end = []
                 break
@@ -355,10 +377,17 @@ def check_scan(block):
         lengths.append(len(chain))
     if lengths:
         item(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)}..{max(lengths)})")
-    chained = visited - spare_flops
-    item(len(chained) == len(scan), f"every scan flop in exactly one chain ({len(chained)} of {len(scan)})")
-    item(not visited & spare_flops,
-         f"{len(spare_flops)} spare flops outside the chains ({len(visited & spare_flops)} in a chain)")
+    chained = visited - free_flops
+    if taken is None:
+        item(len(chained) == len(scan), f"every scan flop in exactly one chain ({len(chained)} of {len(scan)})")
+        item(not visited & spare_flops,
+             f"{len(spare_flops)} spare flops outside the chains ({len(visited & spare_flops)} in a chain)")
+        return
+    item(len(chained) == len(scan),
+         f"every scan flop in exactly one chain, {len(joined)} taken spare flops included "
+         f"({len(chained)} of {len(scan)})")
+    item(not visited & free_flops,
+         f"{len(free_flops)} free spare flops outside the chains ({len(visited & free_flops)} in a chain)")
 
 
 def tie_kind(net):
@@ -372,7 +401,20 @@ def tie_kind(net):
     return None
 
 
-def check_spares(block):
+def loads(inst, exempt):
+    """Ports and input pins on a cell's output nets, leaving out cells named in exempt."""
+    found = []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or not iterm.isOutputSignal():
+            continue
+        found += [f"port {bterm.getName()}" for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        found += [f"{pin.getInst().getName()}/{pin.getMTerm().getName()}" for pin in net.getITerms()
+                  if pin.isInputSignal() and pin.getInst().getName() not in exempt]
+    return found
+
+
+def check_spares(block, taken=None):
     print("-- spare cells", flush=True)
     kinds = {}
     spares = []
@@ -382,57 +424,145 @@ def check_spares(block):
         if match:
             spares.append(inst)
             kinds[match.group(2)] = kinds.get(match.group(2), 0) + 1
-        elif not inst.getMaster().isBlock() and inst.getMaster().getType().startswith("CORE"):
+        elif (not inst.getMaster().isBlock() and inst.getMaster().getType().startswith("CORE")
+              and not is_physical_only(inst)):
             others += 1
     share = 100.0 * len(spares) / others if others else 0.0
     print("      " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())), flush=True)
-    item(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
-         f"{len(spares)} spare cells, {share:.2f}% of the {others} other cells, "
-         f"within {SPARE_SHARE[0]:g}..{SPARE_SHARE[1]:g}%")
+    if taken is None:
+        item(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+             f"{len(spares)} spare cells, {share:.2f}% of the {others} other cells, "
+             f"within {SPARE_SHARE[0]:g}..{SPARE_SHARE[1]:g}%")
+    else:
+        used = sum(1 for inst in spares if inst.getName() in taken)
+        item(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+             f"{len(spares)} spare cells placed, taken or free ({used} taken), {share:.2f}% of the "
+             f"{others} other cells, within {SPARE_SHARE[0]:g}..{SPARE_SHARE[1]:g}%")
 
+    # Hold every spare that the taken list does not name to the spare rules
     loose, touchable, stuck, open_inputs = [], [], [], []
     for inst in spares:
         name = inst.getName()
         flop = inst.getMaster().getName() == SCAN_FLOP
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
             loose.append(name)
+        if taken is not None and name in taken:
+            continue
         if flop and inst.isDoNotTouch():
-            stuck.append(name)
+            stuck.append(name if taken is None else f"{name} is dont_touch")
         if not flop and not inst.isDoNotTouch():
-            touchable.append(name)
+            touchable.append(name if taken is None else f"{name} is not dont_touch, and not in the taken list")
         for iterm in inst.getITerms():
             if not iterm.isInputSignal():
                 continue
             wanted = "hi" if iterm.getMTerm().getName() == "RESET_B" else "lo"
             if tie_kind(iterm.getNet()) != wanted:
-                open_inputs.append(f"{name}/{iterm.getMTerm().getName()} not tied {wanted}")
+                text = f"{name}/{iterm.getMTerm().getName()} not tied {wanted}"
+                if taken is not None:
+                    net = iterm.getNet()
+                    text += f", on {net.getName() if net else 'no net'}, and not in the taken list"
+                open_inputs.append(text)
     for text in (loose + touchable + stuck + open_inputs)[:5]:
         print(f"      {text}")
     item(spares and not loose, f"every spare cell is fixed ({len(loose)} not)")
-    item(spares and not touchable, f"every spare gate and tie cell is dont_touch ({len(touchable)} not)")
-    item(not stuck, f"no spare flop is dont_touch ({len(stuck)} are)")
-    item(spares and not open_inputs, f"every spare input is on a tie net ({len(open_inputs)} not)")
+    if taken is None:
+        item(spares and not touchable, f"every spare gate and tie cell is dont_touch ({len(touchable)} not)")
+        item(not stuck, f"no spare flop is dont_touch ({len(stuck)} are)")
+        item(spares and not open_inputs, f"every spare input is on a tie net ({len(open_inputs)} not)")
+        return
+    item(spares and not touchable,
+         f"every spare gate and tie cell outside the taken list is dont_touch ({len(touchable)} not)")
+    item(not stuck, f"no spare flop outside the taken list is dont_touch ({len(stuck)} are)")
+    item(spares and not open_inputs,
+         f"every input of the spares outside the taken list is on a tie net ({len(open_inputs)} not)")
+
+
+def read_taken(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"FAIL  cannot read taken list {path}")
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.strip()]
+
+
+def check_taken(block, names, path):
+    print(f"-- taken spares ({path})", flush=True)
+    taken = set(names)
+    spare_names = {inst.getName() for inst in block.getInsts() if SPARE.match(inst.getName())}
+    free = spare_names - taken
+
+    # Check the list against the database
+    wrong = []
+    for name in sorted(taken):
+        if block.findInst(name) is None:
+            wrong.append(f"{name} is not in the database")
+        elif name not in spare_names:
+            wrong.append(f"{name} is no spare cell")
+    wrong += [f"{name} is named {names.count(name)} times" for name in sorted(taken) if names.count(name) > 1]
+    for text in wrong[:10]:
+        print(f"      {text}")
+    item(not wrong, f"every name in the taken list is a spare cell, named once "
+                    f"({len(names)} names, {len(wrong)} wrong)")
+
+    # Require each taken spare to drive something, and a taken flop to be clocked and reset
+    idle, tied = [], []
+    for name in sorted(taken & spare_names):
+        inst = block.findInst(name)
+        if not loads(inst, free):
+            idle.append(f"{name} drives no load")
+        if inst.getMaster().getName() == SCAN_FLOP:
+            for pin in ("CLK", "RESET_B"):
+                net = inst.findITerm(pin).getNet()
+                if net is None or tie_kind(net) is not None:
+                    tied.append(f"{name}/{pin} on {net.getName() if net else 'no net'}")
+
+    # Find spares that the list leaves out yet that drive the design
+    busy = []
+    for name in sorted(free):
+        outside = loads(block.findInst(name), spare_names)
+        if outside:
+            busy.append(f"{name} drives {outside[0]}, and is not in the taken list")
+    for text in (idle + tied + busy)[:10]:
+        print(f"      {text}")
+    item(not idle, f"every taken spare drives a load ({len(idle)} not)")
+    item(not tied, f"every taken spare flop has CLK and RESET_B off the tie nets ({len(tied)} not)")
+    item(not busy, f"no spare outside the taken list drives a cell or port outside the spares ({len(busy)} do)")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Hold the floorplan and scan to their targets.")
-    parser.add_argument("--results", required=True, help="ORFS results folder")
+    parser.add_argument("--results", help="ORFS results folder, needed without --final-db")
     parser.add_argument("--config", action="append", required=True, help="flow settings; later files override")
     parser.add_argument("--floorplan-db", help="default: RESULTS/2_1_floorplan.odb")
     parser.add_argument("--placed-db", help="default: RESULTS/3_place.odb")
+    parser.add_argument("--final-db", help="read every item from this routed database, for a variant "
+                                           "without placement databases")
+    parser.add_argument("--taken", help="spares taken by a metal-only change, one instance a line")
     args = parser.parse_args()
+    if not args.final_db and not args.results:
+        parser.error("--results is needed without --final-db")
+    if args.final_db and (args.floorplan_db or args.placed_db):
+        parser.error("--final-db replaces --floorplan-db and --placed-db")
+    names = read_taken(args.taken) if args.taken is not None else None
 
     check_config(read_config(args.config))
-    print(f"-- reading {args.floorplan_db or args.results + '/2_1_floorplan.odb'}", flush=True)
-    _, floorplan = load(args.floorplan_db or os.path.join(args.results, "2_1_floorplan.odb"))
-    check_outline(floorplan)
-    print(f"-- reading {args.placed_db or args.results + '/3_place.odb'}", flush=True)
-    _, placed = load(args.placed_db or os.path.join(args.results, "3_place.odb"))
+    if args.final_db:
+        print(f"-- reading {args.final_db}", flush=True)
+        _, placed = load(args.final_db)
+        check_outline(placed, final=True)
+    else:
+        print(f"-- reading {args.floorplan_db or args.results + '/2_1_floorplan.odb'}", flush=True)
+        _, floorplan = load(args.floorplan_db or os.path.join(args.results, "2_1_floorplan.odb"))
+        check_outline(floorplan)
+        print(f"-- reading {args.placed_db or args.results + '/3_place.odb'}", flush=True)
+        _, placed = load(args.placed_db or os.path.join(args.results, "3_place.odb"))
+    taken = set(names) if names is not None else None
     check_macros(placed)
     check_pins(placed)
     check_layers(placed)
-    check_scan(placed)
-    check_spares(placed)
+    check_scan(placed, taken)
+    check_spares(placed, taken)
+    if names is not None:
+        check_taken(placed, names, args.taken)
 
     if failures:
         print(f"FLOORPLAN CHECK FAIL: {len(failures)} item(s)")

@@ -37,11 +37,44 @@ proc tied {net} {
   return 0
 }
 
-# Sort the spares of the kind by distance, and split off those in use
+# Read the spares that a metal-only change took, when SPARE_TAKEN names them
+set taken [dict create]
+set taken_list [expr {[info exists ::env(SPARE_TAKEN)] ? $::env(SPARE_TAKEN) : ""}]
+if {$taken_list ne ""} {
+  if {![file readable $taken_list]} {
+    puts "ERROR: cannot read the taken list $taken_list"
+    exit 1
+  }
+  set handle [open $taken_list]
+  foreach line [split [read $handle] \n] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    if {[$block findInst $name] eq "NULL"} {
+      puts "ERROR: $name in $taken_list is not in the database"
+      exit 1
+    }
+    if {![regexp {^spare_g[0-9]+_[a-z0-9]+_[0-9]+$} $name]} {
+      puts "ERROR: $name in $taken_list is no spare cell"
+      exit 1
+    }
+    dict set taken $name 1
+  }
+  close $handle
+  puts "Taken list $taken_list: [dict size $taken] spares"
+}
+
+# Sort the spares of the kind by distance, and split off those taken or in use
 set found {}
 set used 0
+set skipped 0
 foreach inst [$block getInsts] {
   if {![string match "spare_*_${kind}_*" [$inst getName]]} {
+    continue
+  }
+  if {[dict exists $taken [$inst getName]]} {
+    incr skipped
     continue
   }
   set free 1
@@ -61,12 +94,17 @@ foreach inst [$block getInsts] {
   lappend found [list $distance [$inst getName] [[$inst getMaster] getName] \
     [expr {$center_x / $dbu}] [expr {$center_y / $dbu}]]
 }
-if {![llength $found] && !$used} {
+if {![llength $found] && !$used && !$skipped} {
   puts "ERROR: no spare cell of kind $kind in the database"
   exit 1
 }
-puts [format "Spare %s cells near (%.2f, %.2f) um: %d free, %d in use" $kind \
-  $::env(SPARE_X) $::env(SPARE_Y) [llength $found] $used]
+if {$taken_list ne ""} {
+  puts [format "Spare %s cells near (%.2f, %.2f) um: %d free, %d in use, %d skipped as taken" $kind \
+    $::env(SPARE_X) $::env(SPARE_Y) [llength $found] $used $skipped]
+} else {
+  puts [format "Spare %s cells near (%.2f, %.2f) um: %d free, %d in use" $kind \
+    $::env(SPARE_X) $::env(SPARE_Y) [llength $found] $used]
+}
 
 # List the nearest, by Manhattan distance from the cell's center
 puts [format "%-28s %-16s %10s %10s %10s" instance master x_um y_um distance_um]
@@ -75,6 +113,6 @@ foreach spare [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]] {
   puts [format "%-28s %-16s %10.2f %10.2f %10.2f" $name $master $center_x $center_y $distance]
 }
 if {![llength $found]} {
-  puts "ERROR: every spare $kind cell is in use"
+  puts "ERROR: every spare $kind cell is in use[expr {$skipped ? " or taken" : ""}]"
   exit 1
 }

@@ -15,24 +15,53 @@ read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 set chain_count 8
 
+# Read the spares that a metal-only change took, when SCAN_TAKEN names them
+set taken [dict create]
+set taken_list [expr {[info exists ::env(SCAN_TAKEN)] ? $::env(SCAN_TAKEN) : ""}]
+if {$taken_list ne ""} {
+  if {![file readable $taken_list]} {
+    puts "ERROR: cannot read the taken list $taken_list"
+    exit 1
+  }
+  set handle [open $taken_list]
+  foreach line [split [read $handle] \n] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    if {[$block findInst $name] eq "NULL"} {
+      puts "ERROR: $name in $taken_list is not in the database"
+      exit 1
+    }
+    dict set taken $name 1
+  }
+  close $handle
+}
+
 # Write the netlist without physical-only cells
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp} $::env(SCAN_NETLIST)
 puts "Wrote $::env(SCAN_NETLIST)"
 
-# Collect the scan flops, leaving out the spare ones, which stay off the chains
+# Collect the scan flops. A spare flop stays off the chains unless it was taken.
 set scan_flops [dict create]
 set spare_flops [dict create]
+set joined 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} {
     continue
   }
-  if {[string match spare_g*_flop_* [$inst getName]]} {
-    dict set spare_flops [$inst getName] 1
+  set name [$inst getName]
+  if {[string match spare_g*_flop_* $name] && ![dict exists $taken $name]} {
+    dict set spare_flops $name 1
   } else {
-    dict set scan_flops [$inst getName] 0
+    dict set scan_flops $name 0
+    incr joined [string match spare_g*_flop_* $name]
   }
 }
 puts "Scan flops in the database: [dict size $scan_flops]"
+if {$taken_list ne ""} {
+  puts "Taken spare flops among them: $joined, from $taken_list"
+}
 puts "Spare flops outside the chains: [dict size $spare_flops]"
 
 # Return the scan data pins and scan outputs fed by a net, looking through buffers
@@ -89,7 +118,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
       set inst [lindex $flops 0 1]
       set name [$inst getName]
       if {[dict exists $spare_flops $name]} {
-        puts "ERROR: chain $k reaches spare flop $name"
+        puts "ERROR: chain $k reaches spare flop $name[expr {$taken_list ne "" ? ", which the taken list does not name" : ""}]"
         set failed 1
         break
       }

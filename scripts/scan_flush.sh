@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 usage() {
-  echo "usage: scripts/scan_flush.sh [--netlist FILE] [DATABASE]" >&2
+  echo "usage: scripts/scan_flush.sh [--netlist FILE] [--taken FILE] [--out DIR] [DATABASE]" >&2
   exit 1
 }
 
@@ -17,16 +17,19 @@ fail() {
 }
 
 netlist=""
+taken=${SCAN_TAKEN:-}
+out=$root/build/scan
 database=build/flow/results/ihp-sg13g2/nampula_dru/base/3_place.odb
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) [ $# -ge 2 ] || usage; netlist=$2; shift 2 ;;
+    --taken) [ $# -ge 2 ] || usage; taken=$2; shift 2 ;;
+    --out) [ $# -ge 2 ] || usage; out=$2; shift 2 ;;
     -*) usage ;;
     *) database=$1; shift ;;
   esac
 done
 
-out=$root/build/scan
 liberty=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram_models=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -42,6 +45,10 @@ if [ -n "$netlist" ]; then
   [ -f "$netlist" ] || fail "missing $netlist"
   netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
 fi
+if [ -n "$taken" ]; then
+  [ -f "$taken" ] || fail "missing taken list $taken"
+  echo "Taking the spare flops named in $taken onto the chains"
+fi
 mkdir -p "$out"
 rm -rf "$out/obj" "$out/chains.txt" "$out/scan_flush.vvp"
 
@@ -54,10 +61,10 @@ else
   echo "Simulating the given netlist $netlist"
   written=$out/database.v
 fi
-SCAN_DB=$database SCAN_NETLIST=$written SCAN_CHAINS=$out/chains.txt \
+SCAN_DB=$database SCAN_NETLIST=$written SCAN_CHAINS=$out/chains.txt SCAN_TAKEN=$taken \
   timeout 300 openroad -no_init -no_splash -exit -threads 1 scripts/scan_chains.tcl \
   > "$out/chains.log" 2>&1 || { cat "$out/chains.log"; fail "chain trace in the database failed"; }
-grep -E '^(Scan flops|Spare flops|Chain)' "$out/chains.log"
+grep -E '^(Scan flops|Taken spare flops|Spare flops|Chain)' "$out/chains.log"
 [ "$(wc -l < "$out/chains.txt")" -eq 8 ] || fail "expected 8 chains in $out/chains.txt"
 
 # Model the cells from the typical Liberty

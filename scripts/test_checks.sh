@@ -8,6 +8,9 @@ SCRATCH=build/test_checks
 mkdir -p "$SCRATCH"
 misses=0
 
+# Give each case only the taken list it names
+unset SPARE_TAKEN SCAN_TAKEN
+
 # Run a check that must fail, and require its output to name the cause
 expect_fail() {
   local name=$1 pattern=$2
@@ -18,6 +21,22 @@ expect_fail() {
     misses=$((misses + 1))
   elif ! grep -q -- "$pattern" "$SCRATCH/$name.log"; then
     echo "MISS  $name: failed without '$pattern' (see $SCRATCH/$name.log)"
+    misses=$((misses + 1))
+  else
+    echo "OK    $name: $(grep -m1 -- "$pattern" "$SCRATCH/$name.log")"
+  fi
+}
+
+# Run a check that must pass on a good input, and require its output to show it
+expect_pass() {
+  local name=$1 pattern=$2
+  shift 2
+  echo "-- $name"
+  if ! "$@" >"$SCRATCH/$name.log" 2>&1; then
+    echo "MISS  $name: the check failed (see $SCRATCH/$name.log)"
+    misses=$((misses + 1))
+  elif ! grep -q -- "$pattern" "$SCRATCH/$name.log"; then
+    echo "MISS  $name: passed without '$pattern' (see $SCRATCH/$name.log)"
     misses=$((misses + 1))
   else
     echo "OK    $name: $(grep -m1 -- "$pattern" "$SCRATCH/$name.log")"
@@ -139,7 +158,7 @@ expect_fail floorplan_spare_chain "FAIL  36 spare flops outside the chains (1 in
   python3 scripts/check_floorplan.py --results "$RESULTS" --config flow/config.mk \
   --placed-db "$SCRATCH/spare_chain/3_place.odb"
 expect_fail scan_flush_spare_chain "reaches spare flop spare_g00_flop_0" \
-  scripts/scan_flush.sh "$SCRATCH/spare_chain/3_place.odb"
+  scripts/scan_flush.sh --out "$SCRATCH/scan" "$SCRATCH/spare_chain/3_place.odb"
 
 # Placement check: a spare flop whose clock pin is open, not tied
 expect_fail place_spare_unclocked "FAIL  check_setup is clean" \
@@ -154,6 +173,153 @@ expect_fail nearest_spare_used "ERROR: every spare nand2 cell is in use" \
 # Spare table: a database from before the spares
 expect_fail spare_table_none "ERROR: no spare cells" \
   python3 scripts/spare_table.py "$RESULTS/2_floorplan.odb" "$SCRATCH/spares.inc"
+
+# Spares after a metal-only change: a NOR2 and a flop taken onto chain 7,
+# then copies with a free NAND2 wired in and a free inverter without dont_touch
+cat >"$SCRATCH/spare_eco.py" <<'PYTHON'
+import sys
+import odb
+source, folder = sys.argv[1:3]
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+flops = [inst for inst in block.getInsts()
+         if inst.getMaster().getName() == "sg13g2_sdfrbp_1" and not inst.getName().startswith("spare_")]
+
+def move(inst, pin, net):
+    iterm = inst.findITerm(pin)
+    if iterm.getNet() is not None:
+        iterm.disconnect()
+    iterm.connect(net)
+
+def distance(a, b):
+    one, other = a.getBBox(), b.getBBox()
+    return (abs(one.xMin() + one.xMax() - other.xMin() - other.xMax())
+            + abs(one.yMin() + one.yMax() - other.yMin() - other.yMax())) // 2
+
+def follow(net):
+    # The next flop on a chain, through any buffers on the link
+    pending = [net]
+    while pending:
+        for iterm in pending.pop().getITerms():
+            inst = iterm.getInst()
+            if not iterm.isInputSignal():
+                continue
+            if inst.getMaster().getName() == "sg13g2_sdfrbp_1" and iterm.getMTerm().getName() == "SCD":
+                return inst
+            if inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+                pending.append(inst.findITerm("X").getNet())
+    return None
+
+# Take a NOR2 on the Q nets of the two flops nearest the group
+flop = block.findInst("spare_g00_flop_0")
+near = sorted(flops, key=lambda inst: distance(inst, flop))[:2]
+gate = block.findInst("spare_g00_nor2_0")
+gate.setDoNotTouch(False)
+output = odb.dbNet.create(block, "spare_eco_nor")
+move(gate, "A", near[0].findITerm("Q").getNet())
+move(gate, "B", near[1].findITerm("Q").getNet())
+move(gate, "Y", output)
+
+# Take a flop on the NOR2, clocked and reset as the nearest flop
+move(flop, "D", output)
+move(flop, "CLK", near[0].findITerm("CLK").getNet())
+move(flop, "RESET_B", near[0].findITerm("RESET_B").getNet())
+
+# Join chain 7 ahead of its flop nearest the spare
+chain = []
+inst = follow(block.findBTerm("scan_in[7]").getNet())
+while inst is not None:
+    chain.append(inst)
+    inst = follow(inst.findITerm("Q").getNet())
+after = min(chain[1:], key=lambda inst: distance(inst, flop))
+link = odb.dbNet.create(block, "spare_eco_scan_link")
+move(flop, "SCD", after.findITerm("SCD").getNet())
+move(flop, "SCE", after.findITerm("SCE").getNet())
+move(after, "SCD", link)
+move(flop, "Q", link)
+print(f"chain 7 of {len(chain)} flops joined ahead of {after.getName()}; clock {near[0].findITerm('CLK').getNet().getName()}")
+odb.write_db(db, f"{folder}/taken.odb")
+
+# Move one input of a free NAND2 off its tie net, keeping dont_touch
+spare = block.findInst("spare_g01_nand2_0")
+tie = spare.findITerm("A").getNet()
+spare.setDoNotTouch(False)
+move(spare, "A", near[0].findITerm("Q").getNet())
+spare.setDoNotTouch(True)
+odb.write_db(db, f"{folder}/untied.odb")
+spare.setDoNotTouch(False)
+move(spare, "A", tie)
+spare.setDoNotTouch(True)
+
+# Clear dont_touch on a free inverter
+block.findInst("spare_g01_inv_0").setDoNotTouch(False)
+odb.write_db(db, f"{folder}/touchable.odb")
+PYTHON
+mkdir -p "$SCRATCH/spare_eco" "$SCRATCH/scan"
+openroad -no_splash -python -exit "$SCRATCH/spare_eco.py" "$RESULTS/3_place.odb" "$SCRATCH/spare_eco" \
+  >"$SCRATCH/spare_eco.log" 2>&1
+TAKEN=$SCRATCH/spare_eco/taken.txt
+printf 'spare_g00_flop_0\nspare_g00_nor2_0\n' >"$TAKEN"
+printf 'spare_g00_nor2_0\n' >"$SCRATCH/spare_eco/gate_only.txt"
+printf 'spare_g00_flop_0\nspare_g00_nor2_0\nu_reset_sync.stage1$_DFF_PN0_\n' >"$SCRATCH/spare_eco/not_spare.txt"
+printf 'spare_g00_flop_0\nspare_g00_nor2_0\nspare_g18_nand2_0\n' >"$SCRATCH/spare_eco/unknown.txt"
+printf 'spare_g00_nand2_0\n' >"$SCRATCH/spare_eco/nand2.txt"
+printf 'spare_g00_flop_0\n' >"$SCRATCH/spare_eco/flop.txt"
+
+# Floorplan check with the taken list: the change itself passes
+expect_pass floorplan_taken "FLOORPLAN CHECK PASS" \
+  python3 scripts/check_floorplan.py --results "$RESULTS" --config flow/config.mk \
+  --placed-db "$SCRATCH/spare_eco/taken.odb" --taken "$TAKEN"
+
+# Floorplan check: a free spare wired in or touchable, and lists that name
+# a register, no instance at all, or are missing
+expect_fail floorplan_taken_untied "FAIL  every input of the spares outside the taken list is on a tie net (1 not)" \
+  python3 scripts/check_floorplan.py --results "$RESULTS" --config flow/config.mk \
+  --placed-db "$SCRATCH/spare_eco/untied.odb" --taken "$TAKEN"
+expect_fail floorplan_taken_touchable "FAIL  every spare gate and tie cell outside the taken list is dont_touch (1 not)" \
+  python3 scripts/check_floorplan.py --results "$RESULTS" --config flow/config.mk \
+  --placed-db "$SCRATCH/spare_eco/touchable.odb" --taken "$TAKEN"
+expect_fail floorplan_taken_not_spare "_DFF_PN0_ is no spare cell" \
+  python3 scripts/check_floorplan.py --results "$RESULTS" --config flow/config.mk \
+  --placed-db "$SCRATCH/spare_eco/taken.odb" --taken "$SCRATCH/spare_eco/not_spare.txt"
+expect_fail floorplan_taken_unknown "spare_g18_nand2_0 is not in the database" \
+  python3 scripts/check_floorplan.py --results "$RESULTS" --config flow/config.mk \
+  --placed-db "$SCRATCH/spare_eco/taken.odb" --taken "$SCRATCH/spare_eco/unknown.txt"
+expect_fail floorplan_taken_missing "FAIL  cannot read taken list" \
+  python3 scripts/check_floorplan.py --results "$RESULTS" --config flow/config.mk \
+  --placed-db "$SCRATCH/spare_eco/taken.odb" --taken "$SCRATCH/spare_eco/nowhere.txt"
+
+# Floorplan check: a taken flop on a chain of 644 flops, which unbalances it
+expect_fail floorplan_taken_unbalanced "FAIL  chains balanced within one flop (643..645)" \
+  python3 scripts/check_floorplan.py --results "$RESULTS" --config flow/config.mk \
+  --placed-db "$SCRATCH/spare_chain/3_place.odb" --taken "$SCRATCH/spare_eco/flop.txt"
+
+# Chain trace: the flop on chain 7 fails unless the list names it
+expect_fail scan_flush_taken_unlisted "chain 7 reaches spare flop spare_g00_flop_0, which the taken list does not name" \
+  scripts/scan_flush.sh --out "$SCRATCH/scan" --taken "$SCRATCH/spare_eco/gate_only.txt" \
+  "$SCRATCH/spare_eco/taken.odb"
+expect_pass scan_chains_taken "Chain 7: 644 flops" \
+  env SCAN_DB="$SCRATCH/spare_eco/taken.odb" SCAN_NETLIST="$SCRATCH/scan/taken.v" \
+  SCAN_CHAINS="$SCRATCH/scan/taken_chains.txt" SCAN_TAKEN="$TAKEN" \
+  openroad -no_init -no_splash -exit -threads 1 scripts/scan_chains.tcl
+
+# Nearest spare: a NAND2 on the list is skipped, though its inputs are still tied
+expect_pass nearest_spare_taken "53 free, 0 in use, 1 skipped as taken" \
+  env SPARE_DB="$SCRATCH/spare_eco/taken.odb" SPARE_TAKEN="$SCRATCH/spare_eco/nand2.txt" \
+  SPARE_KIND=nand2 SPARE_X=128.16 SPARE_Y=723.87 SPARE_COUNT=3 \
+  openroad -no_init -no_splash -exit -threads 1 scripts/nearest_spare.tcl
+if grep -q "^spare_g00_nand2_0 " "$SCRATCH/nearest_spare_taken.log"; then
+  echo "MISS  nearest_spare_taken: spare_g00_nand2_0 is listed although taken"
+  misses=$((misses + 1))
+fi
+
+# Spare table: the taken spares marked used, and a list naming no instance
+expect_pass spare_table_taken "324 cells, 2 used" \
+  python3 scripts/spare_table.py "$SCRATCH/spare_eco/taken.odb" "$SCRATCH/spares_taken.inc" --taken "$TAKEN"
+expect_fail spare_table_taken_unknown "spare_g18_nand2_0 in .* is not in the database" \
+  python3 scripts/spare_table.py "$SCRATCH/spare_eco/taken.odb" "$SCRATCH/spares_taken.inc" \
+  --taken "$SCRATCH/spare_eco/unknown.txt"
 
 # Bank power: inputs from the sign-off run in SIGNOFF_DIR
 SIGNOFF_DIR=${SIGNOFF_DIR:-build/signoff/nampula_dru}
@@ -266,12 +432,25 @@ rm -f "$SCRATCH/handoff_dated/nampula_dru_typ_1p20V_25C.spef"
 cp "$SIGNOFF_DIR/parasitics/typ_1p20V_25C.spef" "$SCRATCH/handoff_dated/nampula_dru_typ_1p20V_25C.spef"
 expect_fail handoff_spef_dated "FAIL  typ_1p20V_25C: SPEF header date empty" \
   python3 scripts/check_handoff.py --dir "$SCRATCH/handoff_dated" --def "$HANDOFF_DEF"
+
+# Floorplan check of a final database: the spare change of the placed cases
+# made on the routed block passes, and its copy with a free NAND2 wired in fails
+ROUTED_FINAL=${ROUTED_FINAL:-build/flow/results/ihp-sg13g2/nampula_dru/eco2/6_final.odb}
+mkdir -p "$SCRATCH/spare_eco_final"
+openroad -no_splash -python -exit "$SCRATCH/spare_eco.py" "$ROUTED_FINAL" "$SCRATCH/spare_eco_final" \
+  >"$SCRATCH/spare_eco_final.log" 2>&1
+expect_pass floorplan_final_taken "FLOORPLAN CHECK PASS" \
+  python3 scripts/check_floorplan.py --config flow/config.mk \
+  --final-db "$SCRATCH/spare_eco_final/taken.odb" --taken "$TAKEN"
+expect_fail floorplan_final_untied "FAIL  every input of the spares outside the taken list is on a tie net (1 not)" \
+  python3 scripts/check_floorplan.py --config flow/config.mk \
+  --final-db "$SCRATCH/spare_eco_final/untied.odb" --taken "$TAKEN"
 else
-  echo "NOT RUN bank_power_unknown_pin bank_power_duty bank_power_state address_hold eco_worse handoff_gds handoff_spef_dated: they need a routed block (ROUTED_CASES=1)"
+  echo "NOT RUN bank_power_unknown_pin bank_power_duty bank_power_state address_hold eco_worse handoff_gds handoff_spef_dated floorplan_final_taken floorplan_final_untied: they need a routed block (ROUTED_CASES=1)"
 fi
 
 if ((misses)); then
-  echo "TEST FAIL: $misses check(s) passed a bad input"
+  echo "TEST FAIL: $misses case(s) without the expected result"
   exit 1
 fi
 echo "TEST PASS"
