@@ -147,7 +147,7 @@ scan-flush:
 # Spare cells: the table for the integration notes, and the free spares of a
 # kind nearest a point in um (make nearest-spare KIND=nand2 X=400 Y=700)
 .PHONY: spare-table nearest-spare
-SPARE_DB ?= $(RESULTS)/3_place.odb
+SPARE_DB ?= $(WORK)/results/ihp-sg13g2/nampula_dru/depth_eco/6_final.odb
 COUNT    ?= 5
 
 spare-table:
@@ -156,6 +156,8 @@ spare-table:
 nearest-spare:
 	SPARE_DB=$(SPARE_DB) SPARE_KIND=$(KIND) SPARE_X=$(X) SPARE_Y=$(Y) SPARE_COUNT=$(COUNT) \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/nearest_spare.tcl
+
+include flow/spares.mk
 
 # Check the control outputs for X after a minimum reset
 reset-xcheck:
@@ -209,16 +211,19 @@ clock-tree: views
 picture:
 	$${PYTHON_EXE:-$(PYTHON)} scripts/layout_picture.py $(dir $(ROUTED_DB))6_final.def doc/images/routed.png
 
-# Rebuild every stage from the sources, repair the routed block, and run
-# sign-off with the project's own checks (SIGNOFF_ARGS=--record renews
-# runs/signoff.csv)
+# Rebuild every stage from the sources, repair the routed block, make the
+# release 1.2 change on it, and run sign-off of both releases with the
+# project's own checks (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts grt route final eco eco2
+	$(MAKE) --no-print-directory eco-copy eco-synth depth-eco
 	NUM_CORES=$(NUM_CORES) VARIANT=$(VARIANT) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh
 
 # Hand-off views and release tables
 include flow/handoff.mk
 include flow/release.mk
+include flow/eco_function.mk
+include flow/eco_metal.mk
 
 # Load enable share of every register group in the bench's workload run, on
 # the RTL of GATING_BASE and on rtl/, for the specification's gating table

@@ -49,6 +49,21 @@ check "clock arrival at the recurrence and port registers" make --no-print-direc
 check "hand-off views" make --no-print-directory handoff
 check "own checks on bad inputs, routed cases included" env ROUTED_CASES=1 scripts/test_checks.sh
 
+# Release 1.2: the depth ECO on the patched copy and its own database
+ECO_TREE=build/eco/tree
+ECO_PARASITICS=$ECO_TREE/build/signoff/nampula_dru_depth_eco/parasitics
+check "release 1.2 sign-off" make --no-print-directory eco-signoff NUM_CORES="$NUM_CORES" SIGNOFF_ARGS="${SIGNOFF_ARGS:-}"
+check "release 1.2 scan shift through every chain" make --no-print-directory scan-flush-eco
+check "release 1.2 four-state reset check" scripts/reset_xcheck.sh --rtl "$ECO_TREE/rtl"
+check "release 1.2 floorplan and scan targets" make --no-print-directory check-floorplan-eco
+check "release 1.2 routed recurrence slack" make --no-print-directory recurrence-routed VARIANT=depth_eco SPEF_DIR="$PWD/$ECO_PARASITICS"
+check "release 1.2 clock arrival" make --no-print-directory clock-report VARIANT=depth_eco SPEF_DIR="$PWD/$ECO_PARASITICS"
+check "release 1.2 endpoints against release 1.1" make --no-print-directory depth-eco-compare
+check "release 1.2 patch paths and wires" make --no-print-directory depth-eco-report
+check "release 1.2 masks against release 1.1" make --no-print-directory gds-compare
+check "release 1.2 hand-off views" make --no-print-directory handoff-eco
+check "release 1.2 checks on bad inputs" make --no-print-directory eco-test-checks depth-eco-test-checks
+
 echo
 if ((${#failed[@]})); then
   echo "SIGN-OFF RUN: ${#failed[@]} failed: ${failed[*]}"
