@@ -321,3 +321,77 @@ r19, and the reading of the 1.0 release added R4-6 to R4-9.
        empty date.
      - ``check_handoff.py`` (header dates of the GDS and the SPEFs), the
        view checksums of runs r24 and r25, release record
+
+Review of the depth ECO
+-----------------------
+
+Release 1.2 makes a depth of 0xFFFF invalid by a metal-only change of
+release 1.1's layout, built from its spare cells. The plan of the change was
+read against the requirements, release 1.1's routed netlist and run r25,
+which added R5-1 to R5-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - The RTL change "zero also for all ones" may not match the gate patch
+       register by register, since synthesis can leave the zero test off
+       inputs where the divisor path already gives the same value. A change
+       of the shared module without a parameter also makes the output
+       converter treat disparity 4,095 as zero.
+     - serious
+     - ``ONES_INVALID`` is set only on the depth converter. A trace of the
+       1.1 netlist found the zero test on 24 of the 44 stage-0 registers,
+       off dividend bit 8, divisor bits 15:1 and remainder bit 13. The RTL
+       keeps bit 8's sum and the gate patch clears remainder bit 13 with a
+       second MUX2, since a remainder of 2^13 would give a nonzero quotient
+       for K above 16,744,448.
+     - sign-off's equiv and rtl of the ECO configuration, and equiv of the
+       unrouted patch before routing (run r26); ``converters`` and
+       ``directions`` cases at K = 16,744,449 and 16,777,215
+   * - R5-2
+     - The all-ones test is at least 15 two-input cells and a merge, more
+       than one group holds, with the groups 556 um apart and 16 new loads
+       on ``den_q``.
+     - serious
+     - A plan by cell, group, net length and stage delay before routing.
+       On the placement estimate the combinational test fits the period
+       (2.12 ns of setup slack through it at the slow corner), so no spare
+       flop is used. Its inputs are the free ``Q_N`` pins of ``den_q``.
+     - ``make depth-eco-plan``, run r26 record, sign-off's slack
+   * - R5-3
+     - The ECO router moves neighbouring nets and clock trunks, and no
+       delay cell may mend a hold miss in a metal-only change.
+     - serious
+     - Every other net is held as special wiring in a scratch session, and
+       only the routed nets' wires are built in the patched database.
+       ``nets_rerouted`` must equal their count, and endpoint setup and
+       hold are compared with release 1.1 on sign-off's extraction.
+     - sign-off's frozen check and ``nets_rerouted`` goal,
+       ``make depth-eco-compare``, run r26
+   * - R5-4
+     - The locked bench opens its cases from the root, so the ECO's sign-off
+       runs in the patched copy, where the lock check has no lock, and its
+       ``--record`` writes the copy's ``runs/signoff.csv``.
+     - serious
+     - The ECO configuration is named ``nampula_dru_depth_eco``. The copy
+       gets the project's pending list and record file, and ``make
+       eco-record-back`` brings the ECO's rows back.
+     - ``--release`` of the ECO configuration on the release commit,
+       ``eco-test-checks``
+   * - R5-5
+     - The floorplan check fails on every taken spare, reads placement
+       databases that a metal-only variant lacks, and the spare table and
+       nearest-spare list taken spares as free.
+     - serious
+     - The ECO writes the taken spares. The checks hold free spares to the
+       tie and dont-touch rules, let taken ones go, and read the ECO's final
+       database.
+     - ``make check-floorplan-eco``, spare table, ``scripts/test_checks.sh``
+       cases with a taken list

@@ -64,7 +64,8 @@ depth-eco-route:
 # report and GDS of the variant
 depth-eco-splice:
 	set -o pipefail; ECO_INPUT=$(DEPTH_RESULTS)/6_0_patch.odb ECO_WIRES=$(DEPTH_RESULTS)/6_1_wires.txt \
-	  ECO_OUTPUT=$(DEPTH_RESULTS)/6_1_fill.odb $(OPENROAD) flow/scripts/depth_eco_splice.tcl 2>&1 \
+	  ECO_OUTPUT=$(DEPTH_RESULTS)/6_1_fill.odb ECO_CHANGED=$(DEPTH_RESULTS)/changed_nets.txt \
+	  $(OPENROAD) flow/scripts/depth_eco_splice.tcl 2>&1 \
 	  | tee $(DEPTH_LOGS)/6_1_splice.log
 	cat $(DEPTH_RESULTS)/patch_nets.txt $(DEPTH_RESULTS)/freed_nets.txt | sed '/^$$/d' | sort > $(DEPTH_RESULTS)/routed_nets.txt
 	cp $(DEPTH_START)/6_final.sdc $(DEPTH_RESULTS)/6_1_fill.sdc
@@ -141,15 +142,32 @@ handoff-eco:
 # Masks against release 1.1: only the routing metals and their vias may change
 DEPTH_LAYERS ?= Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
 
-.PHONY: gds-compare depth-eco-test-checks
+# The kit's antenna deck, made stricter at run time so that it counts no
+# driver that only a higher metal joins as a diode (closing notes of the
+# sign-off tool's help)
+DEPTH_ANTENNA := $(CURDIR)/build/depth_eco_antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+depth-eco-antenna:
+	mkdir -p $(DEPTH_ANTENNA)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(DEPTH_ANTENNA)/strict.drc
+	grep -q "put('has_diode', 0)" $(DEPTH_ANTENNA)/strict.drc
+	klayout -b -r $(DEPTH_ANTENNA)/strict.drc -rd input=$(DEPTH_RESULTS)/6_final.gds -rd topcell=nampula_dru \
+	  -rd report=$(DEPTH_ANTENNA)/antenna.lyrdb > $(DEPTH_ANTENNA)/antenna.log 2>&1
+	mkdir -p $(DEPTH_REPORTS)
+	set -o pipefail; $(PYTHON) scripts/antenna_report.py $(DEPTH_ANTENNA)/antenna.lyrdb | tee $(DEPTH_REPORTS)/antenna.log
+
+.PHONY: gds-compare depth-eco-test-checks depth-eco-antenna
 gds-compare:
 	mkdir -p $(DEPTH_REPORTS)
 	set -o pipefail; $${PYTHON_EXE:-$(PYTHON)} scripts/compare_gds.py $(DEPTH_START)/6_final.gds $(DEPTH_RESULTS)/6_final.gds \
 	  --expect-only $(DEPTH_LAYERS) --table $(DEPTH_REPORTS)/masks.inc | tee $(DEPTH_REPORTS)/masks.log
 
 # Each routed check of the change fails on a bad input: a start that is not
-# release 1.1's layout, a GDS with a changed base layer and a moved cell, a
-# missing view, and an endpoint outside the patch that lost slack
+# release 1.1's layout, a GDS with a changed base layer and a moved cell, an
+# antenna report with a violation, a missing view, and an endpoint outside
+# the patch that lost slack
 DEPTH_BAD := $(CURDIR)/build/depth_eco_bad_inputs
 
 depth-eco-test-checks:
@@ -168,6 +186,10 @@ depth-eco-test-checks:
 	expect_fail masks_base_layer "FAIL  layer Activ" \
 	  $${PYTHON_EXE:-$(PYTHON)} scripts/compare_gds.py $(DEPTH_START)/6_final.gds $(DEPTH_BAD)/damaged.gds \
 	    --expect-only $(DEPTH_LAYERS); \
+	printf '<report-database><items><item><category>A.a</category></item></items></report-database>\n' \
+	  > $(DEPTH_BAD)/antenna.lyrdb; \
+	expect_fail antenna_violation "ANTENNA DECK: 1 violations" \
+	  $(PYTHON) scripts/antenna_report.py $(DEPTH_BAD)/antenna.lyrdb; \
 	expect_fail views_missing "FAIL  nampula_dru.gds" \
 	  $(PYTHON) scripts/compare_views.py build/handoff $(DEPTH_BAD); \
 	expect_fail endpoint_lost_slack "ENDPOINT CHECK: 1 failures" \

@@ -61,6 +61,7 @@ check "release 1.2 clock arrival" make --no-print-directory clock-report VARIANT
 check "release 1.2 endpoints against release 1.1" make --no-print-directory depth-eco-compare
 check "release 1.2 patch paths and wires" make --no-print-directory depth-eco-report
 check "release 1.2 masks against release 1.1" make --no-print-directory gds-compare
+check "release 1.2 strict antenna deck" make --no-print-directory depth-eco-antenna
 check "release 1.2 hand-off views" make --no-print-directory handoff-eco
 check "release 1.2 checks on bad inputs" make --no-print-directory eco-test-checks depth-eco-test-checks
 

@@ -70,9 +70,10 @@ keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 reason = "release 1.2 is a metal-only change of release 1.1's layout, built from its spare cells"
 
-# Only the nets that the ECO routes may change: the patch's 44 nets and the
-# 3 held nets that blocked a spare's or a load's pin (routed_nets.txt)
+# Only the nets whose wiring the ECO changes may differ (changed_nets.txt):
+# the patch's 44 nets and 2 held nets that blocked a pin of the patch. A
+# third blocking net was routed again onto its own wires.
 [[goal]]
 figure = "nets_rerouted"
-min = 47
-max = 47
+min = 46
+max = 46
