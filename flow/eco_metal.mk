@@ -81,9 +81,10 @@ depth-eco: views
 # cases from its own root. The copy's build folder links the results here.
 ECO_TREE_RESULTS := $(ECO_TREE)/build/flow/results/ihp-sg13g2/nampula_dru
 ECO_SIGNOFF      := $(ECO_TREE)/build/signoff
-ECO_PARASITICS   := $(ECO_SIGNOFF)/$(ECO_NAME)/parasitics
+ECO_KEPT         := $(CURDIR)/build/signoff/$(ECO_NAME)
+ECO_PARASITICS   := $(ECO_KEPT)/parasitics
 
-.PHONY: eco-links eco-signoff depth-eco-report depth-eco-compare handoff-eco
+.PHONY: eco-links eco-signoff eco-signoff-keep depth-eco-report depth-eco-compare handoff-eco
 
 eco-links:
 	@[[ -f $(ECO_TREE)/$(ECO_CONFIG) ]] || { echo "FAIL: no copy at $(ECO_TREE); run make eco-copy first"; exit 1; }
@@ -93,15 +94,24 @@ eco-links:
 	ln -sfn $(DEPTH_RESULTS) $(ECO_TREE_RESULTS)/depth_eco
 	ln -sfn $(DEPTH_START) $(ECO_TREE_RESULTS)/eco2
 
-# Only SIGNOFF PASS counts. With SIGNOFF_ARGS=--record the copy's rows come
-# back to runs/signoff.csv.
+# Only SIGNOFF PASS counts. The log, report and extraction are kept beside
+# the base's, since a new copy starts empty, and with SIGNOFF_ARGS=--record
+# the copy's rows come back to runs/signoff.csv.
 eco-signoff: eco-links
 	mkdir -p $(ECO_SIGNOFF)
 	set -o pipefail; cd $(ECO_TREE) && signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) \
-	  | tee $(ECO_SIGNOFF)/$(ECO_NAME).log
-	@verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(ECO_SIGNOFF)/$(ECO_NAME).log | tail -1); echo "verdict: $${verdict:-none}"; \
+	  | tee $(ECO_SIGNOFF)/$(ECO_NAME).log; status=$$?; \
+	  $(MAKE) --no-print-directory -C $(CURDIR) eco-signoff-keep; exit $$status
+	@verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(ECO_KEPT).log | tail -1); echo "verdict: $${verdict:-none}"; \
 	[[ $$verdict == "SIGNOFF PASS" ]]
 	@if [[ " $(SIGNOFF_ARGS) " == *" --record "* ]]; then $(MAKE) --no-print-directory eco-record-back; fi
+
+eco-signoff-keep:
+	rm -rf $(ECO_KEPT)
+	mkdir -p $(ECO_KEPT)
+	cp $(ECO_SIGNOFF)/$(ECO_NAME).log $(ECO_KEPT).log
+	cp $(ECO_SIGNOFF)/$(ECO_NAME)/report.json $(ECO_KEPT)/
+	cp -r $(ECO_SIGNOFF)/$(ECO_NAME)/parasitics $(ECO_KEPT)/
 
 # The patch's paths and wires on sign-off's extraction of the result
 depth-eco-report: views

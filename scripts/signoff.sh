@@ -51,7 +51,7 @@ check "own checks on bad inputs, routed cases included" env ROUTED_CASES=1 scrip
 
 # Release 1.2: the depth ECO on the patched copy and its own database
 ECO_TREE=build/eco/tree
-ECO_PARASITICS=$ECO_TREE/build/signoff/nampula_dru_depth_eco/parasitics
+ECO_PARASITICS=build/signoff/nampula_dru_depth_eco/parasitics
 check "release 1.2 sign-off" make --no-print-directory eco-signoff NUM_CORES="$NUM_CORES" SIGNOFF_ARGS="${SIGNOFF_ARGS:-}"
 check "release 1.2 scan shift through every chain" make --no-print-directory scan-flush-eco
 check "release 1.2 four-state reset check" scripts/reset_xcheck.sh --rtl "$ECO_TREE/rtl"
