@@ -84,7 +84,7 @@ ECO_SIGNOFF      := $(ECO_TREE)/build/signoff
 ECO_KEPT         := $(CURDIR)/build/signoff/$(ECO_NAME)
 ECO_PARASITICS   := $(ECO_KEPT)/parasitics
 
-.PHONY: eco-links eco-signoff eco-signoff-keep depth-eco-report depth-eco-compare handoff-eco
+.PHONY: eco-links eco-signoff eco-signoff-keep depth-eco-bank-power depth-eco-report depth-eco-compare handoff-eco
 
 eco-links:
 	@[[ -f $(ECO_TREE)/$(ECO_CONFIG) ]] || { echo "FAIL: no copy at $(ECO_TREE); run make eco-copy first"; exit 1; }
@@ -112,6 +112,19 @@ eco-signoff-keep:
 	cp $(ECO_SIGNOFF)/$(ECO_NAME).log $(ECO_KEPT).log
 	cp $(ECO_SIGNOFF)/$(ECO_NAME)/report.json $(ECO_KEPT)/
 	cp -r $(ECO_SIGNOFF)/$(ECO_NAME)/parasitics $(ECO_KEPT)/
+	mkdir -p $(ECO_KEPT)/activity $(ECO_KEPT)/power
+	cp $(ECO_SIGNOFF)/$(ECO_NAME)/activity/activity.tcl $(ECO_KEPT)/activity/
+	cp $(ECO_SIGNOFF)/$(ECO_NAME)/power/instances.tsv $(ECO_KEPT)/power/
+
+# Power with the row banks counted by their reads and writes, which must
+# also meet release 1.1's target
+DEPTH_POWER_MW ?= 48.0
+
+depth-eco-bank-power:
+	mkdir -p $(DEPTH_REPORTS)
+	set -o pipefail; $(PYTHON) scripts/bank_power.py --liberty $(KIT_LIB)/$(SRAM)_typ_1p20V_25C.lib \
+	  --activity $(ECO_KEPT)/activity/activity.tcl --instances $(ECO_KEPT)/power/instances.tsv \
+	  --run depth_eco --out $(DEPTH_REPORTS)/bank_power.inc --limit-mw $(DEPTH_POWER_MW) | tee $(DEPTH_REPORTS)/bank_power.log
 
 # The patch's paths and wires on sign-off's extraction of the result
 depth-eco-report: views
@@ -176,8 +189,8 @@ gds-compare:
 
 # Each routed check of the change fails on a bad input: a start that is not
 # release 1.1's layout, a GDS with a changed base layer and a moved cell, an
-# antenna report with a violation, a missing view, and an endpoint outside
-# the patch that lost slack
+# antenna report with a violation, a power limit below the block's, a missing
+# view, and an endpoint outside the patch that lost slack
 DEPTH_BAD := $(CURDIR)/build/depth_eco_bad_inputs
 
 depth-eco-test-checks:
@@ -200,6 +213,8 @@ depth-eco-test-checks:
 	  > $(DEPTH_BAD)/antenna.lyrdb; \
 	expect_fail antenna_violation "ANTENNA DECK: 1 violations" \
 	  $(PYTHON) scripts/antenna_report.py $(DEPTH_BAD)/antenna.lyrdb; \
+	expect_fail bank_power_over "FAIL  block" \
+	  $(MAKE) --no-print-directory depth-eco-bank-power DEPTH_POWER_MW=40 DEPTH_REPORTS=$(DEPTH_BAD); \
 	expect_fail views_missing "FAIL  nampula_dru.gds" \
 	  $(PYTHON) scripts/compare_views.py build/handoff $(DEPTH_BAD); \
 	expect_fail endpoint_lost_slack "ENDPOINT CHECK: 1 failures" \

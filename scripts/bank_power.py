@@ -384,6 +384,7 @@ def main():
     parser.add_argument("--instances", required=True, help="sign-off's per-instance power, instances.tsv")
     parser.add_argument("--run", required=True, help="run label, such as r19")
     parser.add_argument("--out", help="RST table to write")
+    parser.add_argument("--limit-mw", type=float, help="fail when the block's total with the estimate is above this")
     args = parser.parse_args()
 
     try:
@@ -475,7 +476,13 @@ def main():
         print(f"Wrote {args.out}", flush=True)
     else:
         print(text, end="")
+    if args.limit_mw is not None:
+        if adjusted * 1e3 > args.limit_mw:
+            print(f"FAIL  block {adjusted * 1e3:.3f} mW with the banks counted by their cycles, above {args.limit_mw} mW")
+            return 1
+        print(f"PASS  block {adjusted * 1e3:.3f} mW with the banks counted by their cycles, at most {args.limit_mw} mW")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -53,6 +53,7 @@ check "own checks on bad inputs, routed cases included" env ROUTED_CASES=1 scrip
 ECO_TREE=build/eco/tree
 ECO_PARASITICS=build/signoff/nampula_dru_depth_eco/parasitics
 check "release 1.2 sign-off" make --no-print-directory eco-signoff NUM_CORES="$NUM_CORES" SIGNOFF_ARGS="${SIGNOFF_ARGS:-}"
+check "release 1.2 power with the row banks counted by their cycles" make --no-print-directory depth-eco-bank-power
 check "release 1.2 scan shift through every chain" make --no-print-directory scan-flush-eco
 check "release 1.2 four-state reset check" scripts/reset_xcheck.sh --rtl "$ECO_TREE/rtl"
 check "release 1.2 floorplan and scan targets" make --no-print-directory check-floorplan-eco
