@@ -82,7 +82,7 @@ depth-eco: views
 ECO_TREE_RESULTS := $(ECO_TREE)/build/flow/results/ihp-sg13g2/nampula_dru
 ECO_SIGNOFF      := $(ECO_TREE)/build/signoff
 ECO_KEPT         := $(CURDIR)/build/signoff/$(ECO_NAME)
-ECO_PARASITICS   := $(ECO_KEPT)/parasitics
+ECO_KEPT_PARASITICS := $(ECO_KEPT)/parasitics
 
 .PHONY: eco-links eco-signoff eco-signoff-keep depth-eco-bank-power depth-eco-report depth-eco-compare handoff-eco
 
@@ -129,7 +129,7 @@ depth-eco-bank-power:
 # The patch's paths and wires on sign-off's extraction of the result
 depth-eco-report: views
 	mkdir -p $(DEPTH_REPORTS)
-	set -o pipefail; DB=$(DEPTH_RESULTS)/6_final.odb SPEF_DIR=$(ECO_PARASITICS) NETS=$(DEPTH_RESULTS)/routed_nets.txt \
+	set -o pipefail; DB=$(DEPTH_RESULTS)/6_final.odb SPEF_DIR=$(ECO_KEPT_PARASITICS) NETS=$(DEPTH_RESULTS)/routed_nets.txt \
 	  NAMPULA_SDC=$(CURDIR)/constraints/nampula_dru.flow.sdc SRAM_VIEWS=$(VIEWS) \
 	  $(REPORT_RUN) flow/scripts/depth_eco_report.tcl | tee $(DEPTH_REPORTS)/routed.log
 
@@ -140,12 +140,12 @@ depth-eco-report: views
 depth-eco-compare: views
 	mkdir -p $(DEPTH_REPORTS)
 	set -o pipefail; $(PYTHON) scripts/changed_nets.py --before $(BASE_PARASITICS)/slow_1p08V_125C.spef \
-	  --after $(ECO_PARASITICS)/slow_1p08V_125C.spef --routed $(DEPTH_RESULTS)/routed_nets.txt \
+	  --after $(ECO_KEPT_PARASITICS)/slow_1p08V_125C.spef --routed $(DEPTH_RESULTS)/routed_nets.txt \
 	  --output $(DEPTH_REPORTS)/coupled_nets.txt | tee $(DEPTH_REPORTS)/coupled_nets.log
 	set -o pipefail; DB=$(DEPTH_START)/6_final.odb SPEF_DIR=$(BASE_PARASITICS) SDC=constraints/nampula_dru.func.sdc \
 	  SRAM_VIEWS=$(VIEWS) OUT=$(DEPTH_REPORTS)/endpoints_before.txt \
 	  $(REPORT_RUN) flow/scripts/endpoint_slack.tcl | tee $(DEPTH_REPORTS)/endpoints_before.log
-	set -o pipefail; DB=$(DEPTH_RESULTS)/6_final.odb SPEF_DIR=$(ECO_PARASITICS) SDC=constraints/nampula_dru.func.sdc \
+	set -o pipefail; DB=$(DEPTH_RESULTS)/6_final.odb SPEF_DIR=$(ECO_KEPT_PARASITICS) SDC=constraints/nampula_dru.func.sdc \
 	  SRAM_VIEWS=$(VIEWS) OUT=$(DEPTH_REPORTS)/endpoints_after.txt NETS=$(DEPTH_RESULTS)/routed_nets.txt \
 	  COUPLED=$(DEPTH_REPORTS)/coupled_nets.txt $(REPORT_RUN) flow/scripts/endpoint_slack.tcl \
 	  | tee $(DEPTH_REPORTS)/endpoints_after.log
@@ -156,7 +156,7 @@ depth-eco-compare: views
 # Hand-off views of the changed block, and which of them differ from
 # release 1.1's
 handoff-eco:
-	$(MAKE) --no-print-directory handoff VARIANT=depth_eco SPEF_DIR=$(ECO_PARASITICS) \
+	$(MAKE) --no-print-directory handoff VARIANT=depth_eco SPEF_DIR=$(ECO_KEPT_PARASITICS) \
 	  HANDOFF=$(CURDIR)/build/handoff_depth_eco HANDOFF_WORK=$(CURDIR)/build/handoff-work_depth_eco
 	mkdir -p $(DEPTH_REPORTS)
 	set -o pipefail; $(PYTHON) scripts/compare_views.py build/handoff build/handoff_depth_eco \
