@@ -352,9 +352,10 @@ which added R5-1 to R5-5.
        keeps bit 8's sum and the gate patch clears remainder bit 13 with a
        second MUX2, since a remainder of 2^13 would give a nonzero quotient
        for K above 16,744,448.
-     - sign-off's equiv and rtl of the ECO configuration, and equiv of the
-       unrouted patch before routing (run r26); ``converters`` and
-       ``directions`` cases at K = 16,744,449 and 16,777,215
+     - sign-off's equiv and rtl of the ECO configuration in runs r27 and
+       r28, and its equiv of the unrouted patch before routing (run r26);
+       ``converters`` and ``directions`` cases at K = 16,744,449 and
+       16,777,215
    * - R5-2
      - The all-ones test is at least 15 two-input cells and a merge, more
        than one group holds, with the groups 556 um apart and 16 new loads
@@ -364,7 +365,8 @@ which added R5-1 to R5-5.
        On the placement estimate the combinational test fits the period
        (2.12 ns of setup slack through it at the slow corner), so no spare
        flop is used. Its inputs are the free ``Q_N`` pins of ``den_q``.
-     - ``make depth-eco-plan``, run r26 record, sign-off's slack
+     - ``make depth-eco-plan``, run r26 record, sign-off's slack in runs
+       r27 and r28
    * - R5-3
      - The ECO router moves neighbouring nets and clock trunks, and no
        delay cell may mend a hold miss in a metal-only change.
@@ -374,7 +376,7 @@ which added R5-1 to R5-5.
        ``nets_rerouted`` must equal their count, and endpoint setup and
        hold are compared with release 1.1 on sign-off's extraction.
      - sign-off's frozen check and ``nets_rerouted`` goal,
-       ``make depth-eco-compare``, run r26
+       ``make depth-eco-compare``, runs r26 to r28
    * - R5-4
      - The locked bench opens its cases from the root, so the ECO's sign-off
        runs in the patched copy, where the lock check has no lock, and its

@@ -15,6 +15,42 @@ gave the same figures. Each table names the run that gave it.
 
 .. include:: tables/status.inc
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 gives a depth of 0xFFFF disparity 0, as a depth of 0 (the
+interface description, "Depth stream"). It is a metal-only change of release
+1.1's layout: 17 spare cells were connected on Metal1 to Metal5 and Via1 to
+Via4, and no cell was added, removed, moved or resized. The base layers, the
+top metals, the pins, the outline, the clock tree and the scan chains are
+those of release 1.1. Sign-off's frozen check holds all of these, and a
+layer-by-layer comparison of the two GDS files found only the routing metals
+and their vias changed (release 1.2 record, run r28).
+
+You must take again from this release:
+
+* the GDS, since the Metal1 to Metal5 and Via1 to Via4 masks changed,
+* the netlist, which connects the 17 spares,
+* the SPEFs, since 46 nets were rerouted and the new wires couple into
+  their neighbours,
+* the SDCs, whose input and output delays name a port register as
+  reference pin: the register nearest the mean arrival changed from
+  ``u_config.port_data[3]`` to ``u_row_control.frame_q``, and the delays
+  themselves did not.
+
+These stay as in release 1.1:
+
+* the LEF, which is byte for byte the same,
+* the pins and the outline,
+* the Liberty views, whose figures agree with release 1.1's within 1%
+  (0.79% at most, 6.2 ps at the slow corner), so a chip-level run with the
+  1.1 views stays valid within that margin. The files differ, so take them
+  again if your flow checks them by checksum.
+
+The spares that release 1.2 took are marked in the spare table ("Spare
+cells") and listed in the ECO's ``spares_taken.txt``, and ``make
+nearest-spare`` skips them.
+
 Changes in release 1.1
 ----------------------
 
@@ -320,7 +356,12 @@ the logic to be changed, move their inputs from the tie nets onto the new
 signals and connect their outputs, all on the metal and via layers, so the
 base layers stay as they are. ``make nearest-spare KIND=nand2 X=400 Y=700``
 lists the free spares of a kind nearest a point in um (``COUNT`` of them,
-5 by default), where free means that every input is still on a tie net.
+5 by default), where free means that every input is still on a tie net and
+that the list of release 1.2's taken spares does not name the cell. The
+table and the search read release 1.2's routed database, so a later change
+cannot take a spare that release 1.2 uses. Release 1.2 took 17 cells in
+groups g02, g12 and g13: every NOR2 and MUX2 of the three groups, and two
+NAND2s of g13.
 The kinds are ``nand2``, ``nor2``, ``inv``, ``mux2``, ``flop``, ``tielo``
 and ``tiehi``. The spare gates and tie cells are marked dont_touch in the database, so
 clear that mark on the cells you take before you connect them. The spare

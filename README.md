@@ -5,9 +5,32 @@ It converts each rectified depth row to disparity, stores it in four search
 lanes, finds for every color pixel the matching depth by fixed-point iteration
 along its row, and sends the ISP one depth value per color pixel in raster
 order. It is one flat hard macro on IHP SG13G2, clocked by `clk_core` at
-133 MHz, with eight RM_IHPSG13_1P_256x48_c2_bm_bist macros and 32,244
-standard cells after routing. The design is one level: there is no hardened
-partition inside it.
+133 MHz, with eight RM_IHPSG13_1P_256x48_c2_bm_bist macros and 29,653
+standard cells after routing, 324 spare cells among them. The design is one
+level: there is no hardened partition inside it.
+
+**Release 1.2 (depth ECO).** A depth of 0xFFFF now converts to disparity 0,
+as a depth of 0 does, so the search no longer takes a pixel beyond the
+receiver's range for a far surface. The change is metal-only on release
+1.1's layout: 17 spare cells, 46 rerouted nets, and no cell added, removed,
+moved or resized. `make signoff` from a clean clone of commit `RELEASE_COMMIT`,
+with an empty `build/` and `HOME`, rebuilt release 1.1, made the change on
+it, and gave SIGNOFF PASS for both configurations in both modes at all
+three corners (run r28, RUN_TIME on eight cores): `nampula_dru` (the 1.1
+base) and `nampula_dru_depth_eco` (the change, with sign-off's frozen check
+keeping the base layers, pins, pin order, outline, ports, clock tree and top
+metals of release 1.1, and the goal of exactly 46 rerouted nets). Every
+project check passed for both in the same run. `runs/release_1.2.rst`
+records the release and `runs/r26_depth_eco.rst` how the change was made.
+
+How release 1.2 is kept: release 1.1's RTL, model, bench, cases and scripts
+stay as they are, so `make` still builds release 1.1's database (variant
+`eco2`). `eco/depth_invalid.patch` holds the RTL, model and case generator
+changes, and `make eco-copy` applies it to a copy of the tree in
+`build/eco/tree`, where the generator writes the ECO's cases for the locked
+bench. `make depth-eco` makes the change on the database (variant
+`depth_eco`), and `signoff/nampula_dru_depth_eco.toml` signs it off from the
+copy.
 
 **Release 1.1 (power recovery).** `make signoff` from a clean clone of
 commit `cb5088a`, with an empty `build/` and `HOME`, gave SIGNOFF PASS for
@@ -53,8 +76,12 @@ gatesim, `equiv` and `rtl` pass, and the model is unchanged):
   empty header date, so every view's checksum repeats on a rebuild
   (runs r24 and r25).
 
-To rebuild release 1.0, check out `409fe30` (its release commit, with the
-sources of run r19 at `8d81e16`) and run `make signoff` there.
+To rebuild release 1.1, run `make synth floorplan place cts grt route final
+eco eco2` in this tree, whose release 1.1 sources and flow are those of
+`cb5088a`, or check out `978ebe0` (its release commit) and run `make
+signoff` there. To rebuild release 1.0, check out `409fe30` (its release
+commit, with the sources of run r19 at `8d81e16`) and run `make signoff`
+there.
 
 **Release 1.0.** `make signoff` from a clean clone of commit `8d81e16`, with an empty
 `build/` and `HOME`, gave SIGNOFF PASS for `nampula_dru` in both modes at
@@ -78,31 +105,33 @@ north edge, and the output stage in the east strip.
 
 ## Targets and results
 
-Every figure comes from run r25 (commit `cb5088a`, variant `eco2`), with
-release 1.0's figure from run r19 beside it, unless a cell names another
-run. `runs/runs.csv` lists every run, and `runs/*.rst` records each run
-that decided something.
+Release 1.2's figures come from run r28 (commit `RELEASE_COMMIT`, variant
+`depth_eco`, configuration `nampula_dru_depth_eco`), release 1.1's from run
+r25 (commit `cb5088a`, variant `eco2`) and release 1.0's from run r19,
+unless a cell names another run. Run r28 also rebuilt release 1.1 and
+signed it off with r25's figures. `runs/runs.csv` lists every run, and
+`runs/*.rst` records each run that decided something.
 
-| Target (the specification's) | Release 1.1 (r25) | Release 1.0 (r19) |
-|---|---|---|
-| `clk_core` 7.52 ns at the slow corner, 5% OCV, 225 ps setup uncertainty | met in both modes at all three corners; worst +0.209 ns in func at the slow corner | +0.053 ns |
-| hold at the fast corner, 50 ps uncertainty | met in both modes at all three corners, worst +0.038 ns | +0.052 ns |
-| scan shift 25 MHz | met (setup and hold in the scan mode) | met |
-| port budgets (3.0, 3.4, 4.9 ns), `sg13g2_buf_4` drivers, 20 fF loads | sign-off's sdc, constrained, exceptions and clocks checks pass; port skew 0.281 ns of 0.5 in func at the slow corner | 0.242 ns |
-| full scan and clock gating | 5,151 flops, all `sg13g2_sdfrbp_1`, in 8 chains of 643 and 644 that flush clean in the routed netlist; 133 clock gates | 11 clock gates |
-| outline 1.5:1, starting utilization 53% | die 1,695.84 x 1,130.22 um (1.5005), unchanged; 62.80% routed without fill | 65.24% |
-| pin edges (depth north, color and ISP east) | floorplan check passes | passes |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check and sign-off's routing, DRC and LVS checks pass | pass |
-| static IR drop within 3% per rail | 0.069% on VSS and 0.063% on VDD | 0.137% and 0.088% |
-| `workload` power at the typical corner, release 1.1 target at most 48.0 mW | 36.30 mW by sign-off (clock tree 9.62, registers 12.33, row banks 11.17, logic 3.18); 46.80 mW with the row banks counted by their cycles (21.59 mW) | 64.86 mW |
-| slew, capacitance and fanout within Liberty's limits | met; worst slew 0.528 ns on a row bank's `A_ADDR` (limit 0.595), worst capacitance 60.3 fF on a row bank's `A_DOUT` (limit 64) | 0.479 ns, 51.6 fF |
-| clock slew within 150 ps | 113 ps | 68 ps |
-| throughput, at most 3,030 cycles per 1,000 pixels | 2,999.4 | 2,999.4 |
-| recurrence second cycle, worst routed slack per lane at the slow corner | 1.613, 1.657, 1.675, 1.640 ns to `A_ADDR` (lanes 0 to 3); 0.756, 0.693, 0.703, 0.775 ns in the first cycle | 1.144, 1.398, 1.634, 1.100; first cycle 0.676 at least |
-| about 31,000 cells | 21,097 synthesized without buffers and ties, 29,653 placed and routed with 324 spare cells (sign-off's count) | 23,517 and 32,244 |
-| coverage 90% of lines and branches | 100% of lines, 98.8% of branches | 100%, 99.0% |
-| mutants | 30 of 30 and 18 of 20 (bars 26 and 14) | the same |
-| DRC and LVS, no waiver | clean (DRC 1,881 s of the run) | clean |
+| Target (the specification's) | Release 1.2 (r28) | Release 1.1 (r25) | Release 1.0 (r19) |
+|---|---|---|---|
+| `clk_core` 7.52 ns at the slow corner, 5% OCV, 225 ps setup uncertainty | met in both modes at all three corners; worst +0.208 ns | met in both modes at all three corners; worst +0.209 ns in func at the slow corner | +0.053 ns |
+| hold at the fast corner, 50 ps uncertainty | met in both modes at all three corners, worst +0.041 ns | met in both modes at all three corners, worst +0.038 ns | +0.052 ns |
+| scan shift 25 MHz | met | met (setup and hold in the scan mode) | met |
+| port budgets (3.0, 3.4, 4.9 ns), `sg13g2_buf_4` drivers, 20 fF loads | sign-off's checks pass; port skew 0.280 ns | sign-off's sdc, constrained, exceptions and clocks checks pass; port skew 0.281 ns of 0.5 in func at the slow corner | 0.242 ns |
+| full scan and clock gating | unchanged: 5,151 flops in the same 8 chains, which flush clean; no spare flop taken | 5,151 flops, all `sg13g2_sdfrbp_1`, in 8 chains of 643 and 644 that flush clean in the routed netlist; 133 clock gates | 11 clock gates |
+| outline 1.5:1, starting utilization 53% | unchanged (frozen outline, pins and base layers) | die 1,695.84 x 1,130.22 um (1.5005), unchanged; 62.80% routed without fill | 65.24% |
+| pin edges (depth north, color and ISP east) | unchanged (frozen pins and pin order) | floorplan check passes | passes |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | the patch on Metal2 to Metal5; TopMetal1 and TopMetal2 unchanged (frozen) | floorplan check and sign-off's routing, DRC and LVS checks pass | pass |
+| static IR drop within 3% per rail | 0.069% and 0.063% | 0.069% on VSS and 0.063% on VDD | 0.137% and 0.088% |
+| `workload` power at the typical corner, release 1.1 target at most 48.0 mW | 36.32 mW by sign-off; 46.81 mW with the row banks counted by their cycles | 36.30 mW by sign-off (clock tree 9.62, registers 12.33, row banks 11.17, logic 3.18); 46.80 mW with the row banks counted by their cycles (21.59 mW) | 64.86 mW |
+| slew, capacitance and fanout within Liberty's limits | met; worst slew 0.528 ns, worst capacitance 60.3 fF, as in 1.1 | met; worst slew 0.528 ns on a row bank's `A_ADDR` (limit 0.595), worst capacitance 60.3 fF on a row bank's `A_DOUT` (limit 64) | 0.479 ns, 51.6 fF |
+| clock slew within 150 ps | 113 ps | 113 ps | 68 ps |
+| throughput, at most 3,030 cycles per 1,000 pixels | 2,999.4 | 2,999.4 | 2,999.4 |
+| recurrence second cycle, worst routed slack per lane at the slow corner | 1.613, 1.656, 1.675, 1.640 ns; first cycle 0.756, 0.693, 0.703, 0.775 ns | 1.613, 1.657, 1.675, 1.640 ns to `A_ADDR` (lanes 0 to 3); 0.756, 0.693, 0.703, 0.775 ns in the first cycle | 1.144, 1.398, 1.634, 1.100; first cycle 0.676 at least |
+| about 31,000 cells | 29,653, the same cells; 17 spares taken | 21,097 synthesized without buffers and ties, 29,653 placed and routed with 324 spare cells (sign-off's count) | 23,517 and 32,244 |
+| coverage 90% of lines and branches | 100% of lines, 98.8% of branches (with the ECO's cases) | 100% of lines, 98.8% of branches | 100%, 99.0% |
+| mutants | 30 of 30 and 18 of 20 | 30 of 30 and 18 of 20 (bars 26 and 14) | the same |
+| DRC and LVS, no waiver | clean | clean (DRC 1,881 s of the run) | clean |
 
 The gating removed the load multiplexers of the gated registers, so the
 cell count fell from 23,517 to 21,097 after synthesis. Nothing was added or
@@ -145,7 +174,42 @@ points written from the old floorplan.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the review
+Release 1.2 closed: the function change with its review rows R5-1 to R5-5
+(`doc/design_review.rst`), the RTL, model and case generator patch in `eco/`
+with the ECO's cases in the bench's own runs, the trace of release 1.1's
+zero test and the plan of the patch (`runs/r26_depth_eco.rst`), the
+metal-only change (`make depth-eco`), its sign-off configuration with the
+frozen check and its own goals, and its project checks: the scan flush, the
+reset check on the patched RTL, the floorplan and scan check with the taken
+spares, the routed recurrence, the clock report, the endpoint comparison
+with release 1.1, the patch's timing and wiring report, the mask comparison,
+the strict antenna deck, the power with the row banks counted by their
+cycles, the hand-off views and their comparison with release 1.1, and their
+bad-input cases. CI runs the ECO's design, bench, coverage and mutant checks
+in the patched copy.
+
+Release 1.2, open or weak:
+
+* The endpoint comparison counts as the patch's paths both the endpoints
+  after the 46 rerouted nets (54) and those after held nets whose
+  extraction the new wires changed (10,522 endpoints after 1,573 nets, 162
+  of them clock nets). Read strictly, with only the rerouted nets as the
+  patch, 1,601 setup and hold checks elsewhere lost slack by coupling:
+  setup by up to 0.152 ns (to 3.90 ns) and hold by up to 4.9 ps (to
+  0.182 ns). No endpoint without a changed net before it moved.
+* Two held nets besides the patch were rerouted, because they blocked a pin
+  of the patch (`u_depth_converter.den_q[13]` and `spare_g02_low_3`); a
+  third came back on its own wires. No clock net was rerouted.
+* The ECO script names two nets of release 1.1's netlist (the zero test
+  `_06438_` and remainder bit 13's input). It runs only on a start whose
+  hand-off GDS has release 1.1's checksum.
+* The RTL of release 1.2 keeps dividend bit 8's sum for a divisor of all
+  ones, so that it loads what the gates load; the quotient is 0 either way.
+* In the copy, sign-off's lock check has no lock to compare and reports N/A;
+  the base configuration's lock check in the project compares every locked
+  file (`runs/release_1.2.rst`).
+
+Release 1.1 and earlier, closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`, with the rows R4-1 to R4-9 of release 1.1),
 the reference model, the full RTL at `LANES` = 4 with its clock gates, the
 bench with twelve runs and its coverage and
@@ -227,9 +291,12 @@ the bench's list, since sign-off allows twelve runs.
 
 ## Hand-off views
 
-`make handoff` writes these from the database that sign-off judged
-(variant `eco2`) into `build/handoff/`, and `make signoff` builds them as
-its last step. `make integration-tables RELEASE_RUN=...` writes the tables
+`make handoff` writes these from release 1.1's database that sign-off
+judged (variant `eco2`) into `build/handoff/`, and `make handoff-eco` writes
+release 1.2's (variant `depth_eco`) into `build/handoff_depth_eco/`. `make
+signoff` builds both. Release 1.2 changes the GDS, netlist, SPEFs and SDCs;
+the LEF is the same file, and the Liberty figures agree with 1.1's within
+1% (`doc/integration.rst`, "Changes in release 1.2"). `make integration-tables RELEASE_RUN=...` writes the tables
 of the integration notes from them and from the sign-off report.
 
 | View | File |
@@ -251,7 +318,7 @@ and Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI run: the model checks, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, the recurrence report, the four-state reset check and the scan flush |
-| `make signoff` | every stage from the sources to GDS, both ECO rounds (each checked against its input), the full sign-off run, and the project's own checks, hand-off views and routed bad-input cases on the result; it took 1 h 30 min on eight cores in r25 (7,548 s in r19) |
+| `make signoff` | every stage from the sources to GDS, both ECO rounds (each checked against its input), the release 1.2 change, the full sign-off run of both releases, and the project's own checks, hand-off views and routed bad-input cases on each; it took RUN_TIME on eight cores in r28 (1 h 30 min for release 1.1 alone in r25) |
 | `tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `python3 -m unittest discover -s model` | the reference model's own checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, each from the stage before (variant `base`) |
@@ -262,7 +329,12 @@ and Python 3.
 | `make recurrence-routed`, `make clock-report` | the per-lane recurrence slack and the clock arrival at the recurrence and port registers, on the routed block with sign-off's SPEF |
 | `make clock-tree` | the tree after the tree stage: cells by type, insertion delay, skew and slew at each corner, the tree's power (`TREE_ACTIVITY` for the gates' rates), port arrivals and the lane recurrence |
 | `make enable-activity`, `make bank-power` | the enable table of the specification, measured on the `workload` run; the row bank power estimate beside sign-off's (with `RELEASE_RUN`) |
-| `make spare-table`, `make nearest-spare KIND=nand2 X=400 Y=700` | the spare cell table of `doc/integration.rst` from the placed database (`SPARE_DB` to choose another), and the free spare cells of a kind nearest a point in um (`COUNT` of them) |
+| `make spare-table`, `make nearest-spare KIND=nand2 X=400 Y=700` | the spare cell table of `doc/integration.rst`, and the free spare cells of a kind nearest a point in um (`COUNT` of them), from release 1.2's routed database and its taken spares (`SPARE_DB` and `SPARE_TAKEN` to choose others) |
+| `make eco-copy`, `make eco-synth`, `make eco-function` | the patched copy of the tree in `build/eco/tree` with the ECO's cases, its synthesis, and the ECO configuration's design, bench, coverage and mutant checks in it |
+| `make depth-eco` | the release 1.2 change on release 1.1's routed block (variant `depth_eco`): start checksum, spares, plan on the placement estimate, routing of the patch with every other net held, splice, final report and GDS |
+| `make eco-signoff` | sign-off of release 1.2 in the copy (`SIGNOFF_ARGS=--record` brings its rows back to `runs/signoff.csv`) |
+| `make depth-eco-compare`, `make depth-eco-report`, `make gds-compare`, `make depth-eco-antenna`, `make depth-eco-bank-power`, `make handoff-eco` | release 1.2's endpoint comparison with 1.1, the patch's paths and wires, the mask comparison, the strict antenna deck, the power with the banks counted by their cycles, and the hand-off views in `build/handoff_depth_eco/` |
+| `make check-floorplan-eco`, `make scan-flush-eco` | the floorplan and scan check and the scan flush of release 1.2's routed database |
 | `make picture` | the layout picture above |
 | `make power-sources` | the sign-off feed points from the floorplan's grid (`signoff/nampula_dru.power.toml`) |
 | `make liberty-arcs`, `make recurrence-table`, `make integration-tables` | with `RELEASE_RUN` set: the Liberty arc table, the recurrence table and the per-run tables of `doc/integration.rst` |
