@@ -15,7 +15,7 @@ Commits and runs
 Item                             Value
 ================================ ===========================================
 Release 1.1                      run r25 at cb5088a, released at 978ebe0
-Build commit                     FILL_COMMIT (run r28, ``make signoff`` from a
+Build commit                     b28eab5 (run r28, ``make signoff`` from a
                                  clean clone, empty ``build/`` and ``HOME``:
                                  release 1.1 rebuilt, the change made on it,
                                  both configurations signed off and every
@@ -29,11 +29,12 @@ Failed clean run                 r27 at 292098e: one routed bad-input case
 Release command                  ``signoff run
                                  signoff/nampula_dru_depth_eco.toml
                                  --release -j 8`` in the patched copy of
-                                 FILL_RELEASE_COMMIT on r28's build, its own
+                                 the release commit on r28's build, its own
                                  output folder
-Cores and run time               8 cores; r28 FILL_TIME, release run
-                                 FILL_RELEASE_TIME
-CI                               FILL_CI
+Cores and run time               8 cores; r28 2 h 18 min (4,620 s of sign-off and own checks), release run
+                                 (not yet run on this commit)
+CI                               CI passed on c41b96a (the release 1.2 documents before these
+                                 figures) in 750 s
 ================================ ===========================================
 
 Verdict lines
@@ -43,13 +44,39 @@ Run r28:
 
 .. code-block:: text
 
-FILL_VERDICTS
+   PASS the start is release 1.1's layout (08961fb1e8cc9ffc6ac2b742b21528a2e5d0fc5aa9c447d5bfe1c720fa5ff930)
+   SIGNOFF PASS nampula_dru: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   PASS sign-off
+   PASS scan shift through every chain
+   PASS four-state reset check
+   PASS floorplan and scan targets
+   PASS routed recurrence slack
+   PASS clock arrival at the recurrence and port registers
+   PASS hand-off views
+   PASS own checks on bad inputs, routed cases included
+   SIGNOFF PASS nampula_dru_depth_eco: 30 passed; not applicable: lock, rebuilt, levels, record
+   PASS release 1.2 sign-off
+   PASS release 1.2 power with the row banks counted by their cycles
+   PASS release 1.2 scan shift through every chain
+   PASS release 1.2 four-state reset check
+   PASS release 1.2 floorplan and scan targets
+   PASS release 1.2 routed recurrence slack
+   PASS release 1.2 clock arrival
+   PASS release 1.2 endpoints against release 1.1
+   PASS release 1.2 patch paths and wires
+   PASS release 1.2 masks against release 1.1
+   PASS release 1.2 strict antenna deck
+   PASS release 1.2 hand-off views
+   PASS every ECO check failed on its bad input
+   PASS every routed check of the change failed on its bad input
+   PASS release 1.2 checks on bad inputs
+   SIGN-OFF RUN: every step passed (4620 s)
 
 The release run:
 
 .. code-block:: text
 
-FILL_RELEASE_VERDICT
+   (not yet run on this commit)
 
 The lock check in the copy
 --------------------------
@@ -66,7 +93,9 @@ Figures
 
 Both releases' figures are from run r28 and equal release 1.1's of run r25,
 apart from the changed ones below. The masks table is
-``runs/release_1.2_masks.inc``.
+``runs/release_1.2_masks.inc``, the patch's nets with their lengths and
+layers ``runs/r28_patch_nets.txt``, and the endpoint comparison
+``runs/r28_endpoints.txt``.
 
 ======================================== ================= =================
 Figure                                   Release 1.2 (r28) Release 1.1 (r25)
@@ -138,5 +167,7 @@ What was not run
 * No crosstalk delay or noise analysis: the coupling of the new wires is
   only in sign-off's extraction.
 * No chip-level timing run with the views of either release.
-* The strict antenna deck ran on release 1.2's GDS only in r28; runs r26
+* The strict antenna deck ran on release 1.2's GDS only in r28; run r26
   ran it on both releases' GDS (no violation in either).
+* Run r27 rebuilt every hand-off view of release 1.1 byte for byte as r25
+  did; r28 rebuilt release 1.2's views byte for byte as r27 did.

@@ -28,3 +28,4 @@ r24,933e30f,make signoff (clean; repeat of r23's flow on another machine) SIGNOF
 r25,cb5088a,make signoff (clean; release 1.1 sources) SIGNOFF PASS,0.209,0.000,0.038,0,0,1164138,29653,62.80
 r26,ce57f9d,depth ECO on r25's database (development) SIGNOFF FAIL on nets_rerouted 46 of 47 then fixed,0.208,0.000,0.041,0,0,1164138,29653,62.80
 r27,292098e,make signoff (clean; releases 1.1 and 1.2) both SIGNOFF PASS; one own check failed,0.208,0.000,0.041,0,0,1164138,29653,62.80
+r28,b28eab5,make signoff (clean; releases 1.1 and 1.2) SIGNOFF PASS both; every own check passed,0.208,0.000,0.041,0,0,1164138,29653,62.80

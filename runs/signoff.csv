@@ -14,3 +14,18 @@ nampula_dru,setup_slack_ns,0.208981
 nampula_dru,synth_cells,22478
 nampula_dru,timed_endpoints,37451
 nampula_dru,wire_length_um,1.72283e+06
+nampula_dru_depth_eco,bench_cycles_per_kpixel,2999.4
+nampula_dru_depth_eco,cell_area_um2,597339
+nampula_dru_depth_eco,core_area_um2,1.85376e+06
+nampula_dru_depth_eco,die_area_um2,1.91667e+06
+nampula_dru_depth_eco,die_aspect_ratio,1.50045
+nampula_dru_depth_eco,excepted_endpoints,10564
+nampula_dru_depth_eco,exceptions,7
+nampula_dru_depth_eco,hold_slack_ns,0.04068
+nampula_dru_depth_eco,max_delays_ns,7.52
+nampula_dru_depth_eco,period_ns,7.52
+nampula_dru_depth_eco,power_mw,36.3147
+nampula_dru_depth_eco,setup_slack_ns,0.207908
+nampula_dru_depth_eco,synth_cells,22447
+nampula_dru_depth_eco,timed_endpoints,37451
+nampula_dru_depth_eco,wire_length_um,1.7298e+06

@@ -13,10 +13,10 @@ level: there is no hardened partition inside it.
 as a depth of 0 does, so the search no longer takes a pixel beyond the
 receiver's range for a far surface. The change is metal-only on release
 1.1's layout: 17 spare cells, 46 rerouted nets, and no cell added, removed,
-moved or resized. `make signoff` from a clean clone of commit `RELEASE_COMMIT`,
+moved or resized. `make signoff` from a clean clone of commit `b28eab5`,
 with an empty `build/` and `HOME`, rebuilt release 1.1, made the change on
 it, and gave SIGNOFF PASS for both configurations in both modes at all
-three corners (run r28, RUN_TIME on eight cores): `nampula_dru` (the 1.1
+three corners (run r28, 2 h 18 min on eight cores): `nampula_dru` (the 1.1
 base) and `nampula_dru_depth_eco` (the change, with sign-off's frozen check
 keeping the base layers, pins, pin order, outline, ports, clock tree and top
 metals of release 1.1, and the goal of exactly 46 rerouted nets). Every
@@ -105,7 +105,7 @@ north edge, and the output stage in the east strip.
 
 ## Targets and results
 
-Release 1.2's figures come from run r28 (commit `RELEASE_COMMIT`, variant
+Release 1.2's figures come from run r28 (commit `b28eab5`, variant
 `depth_eco`, configuration `nampula_dru_depth_eco`), release 1.1's from run
 r25 (commit `cb5088a`, variant `eco2`) and release 1.0's from run r19,
 unless a cell names another run. Run r28 also rebuilt release 1.1 and
@@ -318,7 +318,7 @@ and Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI run: the model checks, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, the recurrence report, the four-state reset check and the scan flush |
-| `make signoff` | every stage from the sources to GDS, both ECO rounds (each checked against its input), the release 1.2 change, the full sign-off run of both releases, and the project's own checks, hand-off views and routed bad-input cases on each; it took RUN_TIME on eight cores in r28 (1 h 30 min for release 1.1 alone in r25) |
+| `make signoff` | every stage from the sources to GDS, both ECO rounds (each checked against its input), the release 1.2 change, the full sign-off run of both releases, and the project's own checks, hand-off views and routed bad-input cases on each; it took 2 h 18 min on eight cores in r28 (1 h 30 min for release 1.1 alone in r25) |
 | `tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `python3 -m unittest discover -s model` | the reference model's own checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, each from the stage before (variant `base`) |
