@@ -29,12 +29,14 @@ Failed clean run                 r27 at 292098e: one routed bad-input case
 Release command                  ``signoff run
                                  signoff/nampula_dru_depth_eco.toml
                                  --release -j 8`` in the patched copy of
-                                 the release commit on r28's build, its own
-                                 output folder
+                                 81c0abd on r28's build (with r28's
+                                 ``runs/signoff.csv``), its own output
+                                 folder
 Cores and run time               8 cores; r28 2 h 18 min (4,620 s of sign-off and own checks), release run
-                                 (not yet run on this commit)
-CI                               CI passed on c41b96a (the release 1.2 documents before these
-                                 figures) in 750 s
+                                 8 min 3 s
+CI                               ``.ci/run`` on a fresh clone of 81c0abd (this
+                                 record before the release run's lines),
+                                 empty ``HOME``, four cores: passed in 801 s
 ================================ ===========================================
 
 Verdict lines
@@ -76,7 +78,11 @@ The release run:
 
 .. code-block:: text
 
-   (not yet run on this commit)
+   PASS  frozen       10 of 10 items passed, 137 s
+   PASS  drc          3 of 3 items passed, 465 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS nampula_dru_depth_eco: 31 passed; not applicable: lock, rebuilt, levels
 
 The lock check in the copy
 --------------------------

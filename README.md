@@ -20,8 +20,14 @@ three corners (run r28, 2 h 18 min on eight cores): `nampula_dru` (the 1.1
 base) and `nampula_dru_depth_eco` (the change, with sign-off's frozen check
 keeping the base layers, pins, pin order, outline, ports, clock tree and top
 metals of release 1.1, and the goal of exactly 46 rerouted nets). Every
-project check passed for both in the same run. `runs/release_1.2.rst`
-records the release and `runs/r26_depth_eco.rst` how the change was made.
+project check passed for both in the same run. The ECO configuration's
+`signoff run --release` on r28's database at `81c0abd` gave SIGNOFF PASS
+(31 checks pass, record, goals and faults among them), and CI passed on
+`81c0abd` in 801 s. `runs/release_1.2.rst` records the release,
+`runs/r26_depth_eco.rst` how the change was made, and
+`runs/r27_make_signoff.rst` the clean run before r28, which failed one
+routed bad-input case of release 1.1 on a make variable that the ECO had
+reused.
 
 How release 1.2 is kept: release 1.1's RTL, model, bench, cases and scripts
 stay as they are, so `make` still builds release 1.1's database (variant
