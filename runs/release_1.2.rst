@@ -89,8 +89,7 @@ The lock check in the copy
 
 The ECO's sign-off runs with the patched copy as its root, because the
 locked bench opens its cases there. The copy has no lock folder beside it,
-so its lock check reports N/A ("there is no ../shared/lock, so nothing was
-compared"). The copy's bench, cases and pending list are the project's own
+so its lock check reports N/A with nothing compared. The copy's bench, cases and pending list are the project's own
 locked files, copied unchanged, and the base configuration's lock check in
 the project compares every locked file.
 
