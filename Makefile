@@ -224,6 +224,7 @@ include flow/handoff.mk
 include flow/release.mk
 include flow/eco_function.mk
 include flow/eco_metal.mk
+include flow/grade150.mk
 
 # Load enable share of every register group in the bench's workload run, on
 # the RTL of GATING_BASE and on rtl/, for the specification's gating table

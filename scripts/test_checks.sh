@@ -449,6 +449,66 @@ else
   echo "NOT RUN bank_power_unknown_pin bank_power_duty bank_power_state address_hold eco_worse handoff_gds handoff_spef_dated floorplan_final_taken floorplan_final_untied: they need a routed block (ROUTED_CASES=1)"
 fi
 
+# Pin check: a copy of the committed pin file passes, and copies with
+# clk_core one Metal2 track (0.48 um) east or without rst_n fail
+PINS=flow/grade150_pins.txt
+cp "$PINS" "$SCRATCH/pins_copy.txt"
+awk '$1 == "pin" && $2 == "clk_core" {$6 += 480; $8 += 480} {print}' "$PINS" >"$SCRATCH/pins_moved.txt"
+grep -v '^pin rst_n ' "$PINS" >"$SCRATCH/pins_dropped.txt"
+expect_pass pins_dump "PINS CHECK PASS" \
+  python3 scripts/check_pins.py --pins "$PINS" --dump "$SCRATCH/pins_copy.txt"
+expect_fail pins_dump_moved "clk_core: Metal2 (628220 0 628420 720) in the pin file, Metal2 (628700 0 628900 720) in the dump" \
+  python3 scripts/check_pins.py --pins "$PINS" --dump "$SCRATCH/pins_moved.txt"
+expect_fail pins_dump_dropped "rst_n is in the pin file only" \
+  python3 scripts/check_pins.py --pins "$PINS" --dump "$SCRATCH/pins_dropped.txt"
+expect_fail pins_dump_missing "FAIL  cannot read dump" \
+  python3 scripts/check_pins.py --pins "$PINS" --dump "$SCRATCH/nowhere.txt"
+
+# Write small abstracts from the pin files, so that the LEF cases need no build
+cat >"$SCRATCH/pins_lef.py" <<'PYTHON'
+import sys
+from decimal import Decimal
+source, target = sys.argv[1:3]
+ports, units, die = {}, None, None
+for line in open(source):
+    fields = line.split()
+    if fields[:1] == ["units"]:
+        units = Decimal(fields[1])
+    elif fields[:1] == ["die"]:
+        die = [Decimal(v) for v in fields[1:]]
+    elif fields[:1] == ["pin"]:
+        ports.setdefault(fields[1], (fields[2], fields[3], []))[2].append(fields[4:9])
+with open(target, "w") as lef:
+    lef.write('VERSION 5.8 ;\nBUSBITCHARS "[]" ;\nDIVIDERCHAR "/" ;\n')
+    lef.write(f"UNITS\n    DATABASE MICRONS {units} ;\nEND UNITS\n\n")
+    lef.write(f"MACRO nampula_dru\n  FOREIGN nampula_dru 0 0 ;\n  CLASS BLOCK ;\n")
+    lef.write(f"  SIZE {(die[2] - die[0]) / units:f} BY {(die[3] - die[1]) / units:f} ;\n")
+    for name, (direction, use, shapes) in ports.items():
+        lef.write(f"  PIN {name}\n    DIRECTION {direction} ;\n    USE {use} ;\n    PORT\n")
+        for layer in sorted({shape[0] for shape in shapes}):
+            lef.write(f"      LAYER {layer} ;\n")
+            for shape in shapes:
+                if shape[0] == layer:
+                    lef.write("        RECT  " + " ".join(f"{Decimal(v) / units:f}" for v in shape[1:]) + " ;\n")
+        lef.write(f"    END\n  END {name}\n")
+    lef.write("END nampula_dru\nEND LIBRARY\n")
+PYTHON
+for name in copy moved dropped; do
+  python3 "$SCRATCH/pins_lef.py" "$SCRATCH/pins_$name.txt" "$SCRATCH/pins_$name.lef"
+done
+head -n 40 "$SCRATCH/pins_copy.lef" >"$SCRATCH/pins_cut.lef"
+
+# Pin check on abstracts: the same pins pass, and a pin moved, a pin dropped
+# or a file cut short fail
+expect_pass pins_lef "PINS CHECK PASS" \
+  python3 scripts/check_pins.py --reference-lef "$SCRATCH/pins_copy.lef" --lef "$SCRATCH/pins_copy.lef" --macro nampula_dru
+expect_fail pins_lef_moved "clk_core: Metal2 RECT 628.7 0 628.9 0.72, reference Metal2 RECT 628.22 0 628.42 0.72" \
+  python3 scripts/check_pins.py --reference-lef "$SCRATCH/pins_copy.lef" --lef "$SCRATCH/pins_moved.lef" --macro nampula_dru
+expect_fail pins_lef_dropped "PIN rst_n is missing" \
+  python3 scripts/check_pins.py --reference-lef "$SCRATCH/pins_copy.lef" --lef "$SCRATCH/pins_dropped.lef" --macro nampula_dru
+expect_fail pins_lef_cut "ends inside" \
+  python3 scripts/check_pins.py --reference-lef "$SCRATCH/pins_copy.lef" --lef "$SCRATCH/pins_cut.lef" --macro nampula_dru
+
 if ((misses)); then
   echo "TEST FAIL: $misses case(s) without the expected result"
   exit 1

@@ -1,0 +1,185 @@
+# Nampula-DRU release 1.3: the 150 MHz grade
+#
+# The grade carries release 1.2's function in a layout of its own. grade-copy
+# writes the checkout's files to build/grade150/tree, applies the depth patch
+# and the grade's own patches with no fuzz, and generates the ECO's cases
+# there. The copy's build/ is a link to build/grade150/work, which holds the
+# flow's results and sign-off's output, so a new copy keeps them and no other
+# target writes there. Every grade target works on that copy.
+#
+#   make grade-copy grade-synth grade-floorplan grade-place grade-cts grade-grt \
+#        grade-route grade-final grade-eco grade-eco2 grade-signoff
+
+GRADE_NAME    := nampula_dru_150
+GRADE_CONFIG  := signoff/$(GRADE_NAME).toml
+GRADE         := $(CURDIR)/build/grade150
+GRADE_TREE    := $(GRADE)/tree
+GRADE_BUILD   := $(GRADE)/work
+GRADE_WORK    := $(GRADE_BUILD)/flow
+GRADE_VARIANT := grade150
+GRADE_ROOT_RESULTS := $(GRADE_WORK)/results/ihp-sg13g2/nampula_dru
+GRADE_RESULTS := $(GRADE_ROOT_RESULTS)/$(GRADE_VARIANT)
+GRADE_PATCHES ?= $(ECO_PATCHES) $(sort $(wildcard eco/grade150/*.patch))
+GRADE_CORES   ?= $(NUM_CORES)
+GRADE_SDC     := $(GRADE_TREE)/constraints/nampula_dru_150.flow.sdc
+GRADE_LOG     := $(GRADE)/logs
+GRADE_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+                 DESIGN_CONFIG=$(GRADE_TREE)/flow/grade150_config.mk WORK_HOME=$(GRADE_WORK) \
+                 NUM_CORES=$(GRADE_CORES) SRAM_VIEWS=$(VIEWS)/flow
+GRADE_OPENROAD = openroad -no_init -no_splash -exit -threads $(GRADE_CORES)
+
+.PHONY: grade-copy grade-tree grade-synth grade-floorplan grade-place grade-cts grade-grt \
+        grade-route grade-final grade-eco grade-eco2 grade-eco-round grade-eco-check \
+        grade-signoff grade-record-back grade-function grade-check-pins
+
+# Write the copy and its link to the results
+grade-copy:
+	rm -rf $(GRADE_TREE)
+	mkdir -p $(GRADE_TREE) $(GRADE_BUILD) $(GRADE_LOG)
+	set -o pipefail; git ls-files -z --cached --others --exclude-standard \
+	  | while IFS= read -r -d '' file; do if [[ -e $$file ]]; then printf '%s\0' "$$file"; fi; done \
+	  | tar --null --no-recursion -T - -cf - | tar -xf - -C $(GRADE_TREE)
+	@for patch in $(GRADE_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(GRADE_TREE) < $$patch \
+	    || { echo "FAIL: $$patch does not apply to the checkout"; exit 1; }; \
+	done
+	ln -sfn ../work $(GRADE_TREE)/build
+	cd $(GRADE_TREE) && $(PYTHON) tests/gen_cases.py
+	cd $(GRADE_TREE) && $(PYTHON) -m unittest discover -s model
+
+# Stop a grade target that finds no copy
+grade-tree:
+	@[[ -f $(GRADE_TREE)/flow/grade150_config.mk && -L $(GRADE_TREE)/build ]] \
+	  || { echo "FAIL: no copy at $(GRADE_TREE); run make grade-copy first"; exit 1; }
+
+# Run each stage from the database of the stage before
+grade-synth: views grade-tree
+	$(GRADE_ORFS) FLOW_VARIANT=$(GRADE_VARIANT) synth
+
+grade-floorplan: views grade-tree
+	$(GRADE_ORFS) FLOW_VARIANT=$(GRADE_VARIANT) floorplan
+	$(MAKE) --no-print-directory grade-check-pins
+
+# Compare the floorplan's pins with release 1.1's pin file
+grade-check-pins:
+	DB=$(GRADE_RESULTS)/2_floorplan.odb OUT=$(GRADE)/floorplan_pins.txt \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/write_pins.tcl
+	$(PYTHON) scripts/check_pins.py --pins flow/grade150_pins.txt --dump $(GRADE)/floorplan_pins.txt
+
+# Copy the pin-free placement over the pin placement step. The flow keeps
+# FOOTPRINT_TCL to the floorplan stage, so that step would run place_pins
+# over the fixed pins, which stops in createIOGroup.
+grade-place: views grade-tree
+	$(GRADE_ORFS) FLOW_VARIANT=$(GRADE_VARIANT) do-3_1_place_gp_skip_io
+	cp $(GRADE_RESULTS)/3_1_place_gp_skip_io.odb $(GRADE_RESULTS)/3_2_place_iop.odb
+	$(GRADE_ORFS) FLOW_VARIANT=$(GRADE_VARIANT) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
+	  do-3_place do-3_place.sdc
+	RESULTS_DIR=$(GRADE_RESULTS) NAMPULA_SDC=$(GRADE_SDC) SRAM_VIEWS=$(VIEWS) \
+	  $(GRADE_OPENROAD) flow/scripts/check_place.tcl
+
+grade-cts: views grade-tree
+	$(GRADE_ORFS) FLOW_VARIANT=$(GRADE_VARIANT) do-cts
+	DB=$(GRADE_RESULTS)/4_cts.odb $(GRADE_OPENROAD) flow/scripts/check_address_hold.tcl
+
+grade-grt: views grade-tree
+	$(GRADE_ORFS) FLOW_VARIANT=$(GRADE_VARIANT) do-grt
+
+grade-route: views grade-tree
+	$(GRADE_ORFS) FLOW_VARIANT=$(GRADE_VARIANT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+grade-final: views grade-tree
+	$(GRADE_ORFS) FLOW_VARIANT=$(GRADE_VARIANT) do-finish do-gds
+
+# Repair the routed grade on sign-off's extraction of it, in two rounds, as
+# release 1.1 is repaired
+GRADE_ECO_FROM ?= $(GRADE_VARIANT)
+GRADE_ECO_TO   ?= $(GRADE_VARIANT)_eco
+GRADE_ECO_IN   = $(GRADE_ROOT_RESULTS)/$(GRADE_ECO_FROM)
+GRADE_ECO_OUT  = $(GRADE_ROOT_RESULTS)/$(GRADE_ECO_TO)
+GRADE_ECO_LOGS = $(GRADE_WORK)/logs/ihp-sg13g2/nampula_dru/$(GRADE_ECO_TO)
+GRADE_ECO_CHECK = NAMPULA_SDC=$(GRADE_SDC) SRAM_VIEWS=$(VIEWS) $(GRADE_OPENROAD) flow/scripts/eco_check.tcl
+grade_parasitics = cd $(GRADE_TREE) && signoff run $(GRADE_CONFIG) -D variant=$1 --only parasitics \
+                   -j $(GRADE_CORES) --out $(GRADE_BUILD)/signoff/parasitics_$1
+
+grade-eco: views
+	$(MAKE) --no-print-directory grade-eco-round GRADE_ECO_FROM=$(GRADE_VARIANT) GRADE_ECO_TO=$(GRADE_VARIANT)_eco
+
+grade-eco2: views
+	$(MAKE) --no-print-directory grade-eco-round GRADE_ECO_FROM=$(GRADE_VARIANT)_eco GRADE_ECO_TO=$(GRADE_VARIANT)_eco2
+
+grade-eco-round: grade-tree
+	$(call grade_parasitics,$(GRADE_ECO_FROM))
+	mkdir -p $(GRADE_ECO_OUT) $(GRADE_ECO_LOGS)
+	set -o pipefail; ECO_CHECK_DB=$(GRADE_ECO_IN)/6_final.odb \
+	  ECO_CHECK_SPEF=$(GRADE_BUILD)/signoff/parasitics_$(GRADE_ECO_FROM)/parasitics \
+	  ECO_FIGURES=$(GRADE_ECO_LOGS)/eco_input.figures $(GRADE_ECO_CHECK) 2>&1 | tee $(GRADE_ECO_LOGS)/6_0_eco_input.log
+	set -o pipefail; ECO_INPUT=$(GRADE_ECO_IN)/6_final.odb \
+	  ECO_SPEF=$(GRADE_BUILD)/signoff/parasitics_$(GRADE_ECO_FROM)/parasitics \
+	  ECO_OUTPUT=$(GRADE_ECO_OUT)/6_1_fill.odb NAMPULA_SDC=$(GRADE_SDC) \
+	  SRAM_VIEWS=$(VIEWS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  DONT_USE_CELLS="$$($(GRADE_ORFS) print-DONT_USE_CELLS | sed 's/^[^:]*: //')" \
+	  FILL_CELLS="$$($(GRADE_ORFS) print-FILL_CELLS | sed 's/^[^:]*: //')" \
+	  $(GRADE_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(GRADE_ECO_LOGS)/6_0_eco.log
+	cp $(GRADE_ECO_IN)/6_final.sdc $(GRADE_ECO_OUT)/6_1_fill.sdc
+	cp $(GRADE_ECO_IN)/6_final.sdc $(GRADE_ECO_OUT)/6_final.sdc
+	$(GRADE_ORFS) FLOW_VARIANT=$(GRADE_ECO_TO) do-6_report do-gds
+	$(MAKE) --no-print-directory grade-eco-check GRADE_ECO_TO=$(GRADE_ECO_TO)
+
+# Fail the round when sign-off's extraction of its result times worse than
+# its input did
+grade-eco-check: grade-tree
+	$(call grade_parasitics,$(GRADE_ECO_TO))
+	set -o pipefail; ECO_CHECK_DB=$(GRADE_ECO_OUT)/6_final.odb \
+	  ECO_CHECK_SPEF=$(GRADE_BUILD)/signoff/parasitics_$(GRADE_ECO_TO)/parasitics \
+	  ECO_FIGURES=$(GRADE_ECO_LOGS)/eco_result.figures ECO_BASELINE=$(GRADE_ECO_LOGS)/eco_input.figures \
+	  $(GRADE_ECO_CHECK) 2>&1 | tee $(GRADE_ECO_LOGS)/6_0_eco_check.log
+
+# Sign-off in the copy. Only SIGNOFF PASS counts, and with
+# SIGNOFF_ARGS=--record the copy's rows come back to runs/signoff.csv.
+GRADE_RECORD ?= $(GRADE_TREE)/runs/signoff.csv
+
+grade-signoff: grade-tree
+	mkdir -p $(GRADE_BUILD)/signoff
+	set -o pipefail; cd $(GRADE_TREE) && signoff run $(GRADE_CONFIG) -j $(GRADE_CORES) $(SIGNOFF_ARGS) \
+	  | tee $(GRADE_BUILD)/signoff/$(GRADE_NAME).log
+	@verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(GRADE_BUILD)/signoff/$(GRADE_NAME).log | tail -1); \
+	echo "verdict: $${verdict:-none}"; [[ $$verdict == "SIGNOFF PASS" ]]
+	@if [[ " $(SIGNOFF_ARGS) " == *" --record "* ]]; then $(MAKE) --no-print-directory grade-record-back; fi
+
+grade-record-back:
+	@[[ -f $(GRADE_RECORD) ]] || { echo "FAIL: $(GRADE_RECORD) is missing"; exit 1; }
+	@grep -q '^$(GRADE_NAME),' $(GRADE_RECORD) \
+	  || { echo "FAIL: no $(GRADE_NAME) row in $(GRADE_RECORD); run the copy with --record"; exit 1; }
+	{ grep -v '^$(GRADE_NAME),' runs/signoff.csv; grep '^$(GRADE_NAME),' $(GRADE_RECORD); } > runs/signoff.csv.tmp
+	mv runs/signoff.csv.tmp runs/signoff.csv
+	@echo "runs/signoff.csv: $$(grep -c '^$(GRADE_NAME),' runs/signoff.csv) $(GRADE_NAME) rows from the copy"
+
+# The grade's function checks in the copy, as CI runs them
+GRADE_ONLY ?= design,bench,coverage,mutants
+
+grade-function: grade-tree
+	@set -o pipefail; cd $(GRADE_TREE) && signoff run $(GRADE_CONFIG) --only $(GRADE_ONLY) -j $(GRADE_CORES) \
+	  2>&1 | tee $(GRADE)/function.log; status=$$?; verdict=$$(tail -n 1 $(GRADE)/function.log); \
+	echo "verdict: $$verdict (exit $$status)"; \
+	[[ $$status == 0 && $$verdict == "SIGNOFF PARTIAL $(GRADE_NAME) "* ]] \
+	  || { echo "FAIL: the grade's $(GRADE_ONLY) run did not end in SIGNOFF PARTIAL"; exit 1; }
+
+# Estimate the power after the tree at the typical corner, from release
+# 1.2's workload activity at the grade's clock, with the row banks counted
+# by their cycles. Power above GRADE_POWER_LIMIT is recovered before routing.
+GRADE_ACTIVITY    ?= $(CURDIR)/build/signoff/nampula_dru_depth_eco/activity/activity.tcl
+GRADE_POWER_DB    ?= $(GRADE_RESULTS)/4_cts.odb
+GRADE_POWER_LIMIT ?= 53.0
+GRADE_POWER       := $(GRADE)/power
+
+.PHONY: grade-power-estimate
+grade-power-estimate: views
+	mkdir -p $(GRADE_POWER)
+	set -o pipefail; DB=$(GRADE_POWER_DB) SDC=constraints/nampula_dru_150.func.sdc SRAM_VIEWS=$(VIEWS) \
+	  ACTIVITY=$(GRADE_ACTIVITY) SCALE=$$($(PYTHON) -c 'print(7.52 / 6.667)') \
+	  OUT=$(GRADE_POWER)/instances.tsv ACTIVITY_OUT=$(GRADE_POWER)/activity.tcl \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/power_estimate.tcl | tee $(GRADE_POWER)/estimate.log
+	set -o pipefail; $(PYTHON) scripts/bank_power.py --activity $(GRADE_POWER)/activity.tcl \
+	  --instances $(GRADE_POWER)/instances.tsv --run estimate --limit-mw $(GRADE_POWER_LIMIT) \
+	  | tee $(GRADE_POWER)/bank_power.log
