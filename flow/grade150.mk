@@ -12,7 +12,7 @@
 
 GRADE_NAME    := nampula_dru_150
 GRADE_CONFIG  := signoff/$(GRADE_NAME).toml
-GRADE         := $(CURDIR)/build/grade150
+GRADE         ?= $(CURDIR)/build/grade150
 GRADE_TREE    := $(GRADE)/tree
 GRADE_BUILD   := $(GRADE)/work
 GRADE_WORK    := $(GRADE_BUILD)/flow
@@ -168,9 +168,13 @@ grade-function: grade-tree
 # Estimate the power after the tree at the typical corner, from release
 # 1.2's workload activity at the grade's clock, with the row banks counted
 # by their cycles. Power above GRADE_POWER_LIMIT is recovered before routing.
+# The estimate read release 1.2's routed block at 50.03 mW against sign-off's
+# 46.81 mW (run r30), so 3.63 mW, that bias at 150 MHz, is allowed above the
+# limit.
 GRADE_ACTIVITY    ?= $(CURDIR)/build/signoff/nampula_dru_depth_eco/activity/activity.tcl
 GRADE_POWER_DB    ?= $(GRADE_RESULTS)/4_cts.odb
 GRADE_POWER_LIMIT ?= 53.0
+GRADE_POWER_BIAS  ?= 3.63
 GRADE_POWER       := $(GRADE)/power
 
 .PHONY: grade-power-estimate
@@ -181,5 +185,54 @@ grade-power-estimate: views
 	  OUT=$(GRADE_POWER)/instances.tsv ACTIVITY_OUT=$(GRADE_POWER)/activity.tcl \
 	  openroad -no_init -no_splash -exit -threads 2 scripts/power_estimate.tcl | tee $(GRADE_POWER)/estimate.log
 	set -o pipefail; $(PYTHON) scripts/bank_power.py --activity $(GRADE_POWER)/activity.tcl \
-	  --instances $(GRADE_POWER)/instances.tsv --run estimate --limit-mw $(GRADE_POWER_LIMIT) \
+	  --instances $(GRADE_POWER)/instances.tsv --run estimate \
+	  --limit-mw $$($(PYTHON) -c 'print($(GRADE_POWER_LIMIT) + $(GRADE_POWER_BIAS))') \
 	  | tee $(GRADE_POWER)/bank_power.log
+
+# Release 1.2's hand-off views against the checksums of run r28, so that a
+# run that builds the grade also shows releases 1.1 and 1.2 unchanged
+RELEASE_12_VIEWS ?= $(CURDIR)/build/handoff_depth_eco
+
+.PHONY: release-1.2-views
+release-1.2-views:
+	@[[ -d $(RELEASE_12_VIEWS) ]] || { echo "FAIL: no views in $(RELEASE_12_VIEWS); run make handoff-eco first"; exit 1; }
+	cd $(RELEASE_12_VIEWS) && sha256sum --check --strict $(CURDIR)/eco/release_1.2_views.sha256
+	@echo "PASS release 1.2's hand-off views have run r28's checksums"
+
+# Hand-off views of the grade, written by release 1.1's scripts from the
+# grade's routed database, its sign-off extraction and its constraints
+GRADE_FINAL        ?= $(GRADE_ROOT_RESULTS)/$(GRADE_VARIANT)_eco2
+GRADE_SIGNOFF_DIR  := $(GRADE_BUILD)/signoff/$(GRADE_NAME)
+GRADE_HANDOFF      := $(GRADE_BUILD)/handoff
+GRADE_HANDOFF_WORK := $(GRADE_BUILD)/handoff-work
+GRADE_CORNER_LIBS   = $(foreach corner,$(HANDOFF_CORNERS),$(corner) {$(call corner_libs,$(corner))})
+RELEASE_11_LEF     ?= $(HANDOFF)/nampula_dru.lef
+
+.PHONY: grade-handoff grade-check-lef
+grade-handoff: views
+	rm -rf $(GRADE_HANDOFF) $(GRADE_HANDOFF_WORK)
+	mkdir -p $(GRADE_HANDOFF) $(GRADE_HANDOFF_WORK)/abstract
+	$${PYTHON_EXE:-$(PYTHON)} scripts/handoff_gds.py $(GRADE_FINAL)/6_final.gds $(GRADE_HANDOFF)/nampula_dru.gds
+	$(foreach corner,$(HANDOFF_CORNERS),$(PYTHON) scripts/handoff_spef.py $(GRADE_SIGNOFF_DIR)/parasitics/$(corner).spef \
+	  $(GRADE_HANDOFF)/nampula_dru_$(corner).spef &&) true
+	HANDOFF_DB=$(GRADE_FINAL)/6_final.odb HANDOFF_DIR=$(GRADE_HANDOFF_WORK)/abstract \
+	  $(HANDOFF_OPENROAD) flow/scripts/handoff_abstract.tcl
+	mv $(GRADE_HANDOFF_WORK)/abstract/nampula_dru.lef $(GRADE_HANDOFF_WORK)/abstract/nampula_dru.v $(GRADE_HANDOFF)/
+	sed -e '/^[[:space:]]*set_driving_cell/d' -e '/^[[:space:]]*set_load/d' constraints/nampula_dru_150.flow.sdc \
+	  > $(GRADE_HANDOFF_WORK)/nampula_dru.model.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CORNER=$(corner) HANDOFF_LIBS="$(call corner_libs,$(corner))" \
+	  HANDOFF_DB=$(GRADE_FINAL)/6_final.odb HANDOFF_SPEF=$(GRADE_HANDOFF)/nampula_dru_$(corner).spef \
+	  HANDOFF_SDC=$(GRADE_HANDOFF_WORK)/nampula_dru.model.sdc HANDOFF_OUT=$(GRADE_HANDOFF)/nampula_dru_$(corner).lib \
+	  $(HANDOFF_OPENROAD) flow/scripts/handoff_liberty.tcl &&) true
+	$(foreach mode,func scan,HANDOFF_CORNER_LIBS="$(GRADE_CORNER_LIBS)" HANDOFF_DB=$(GRADE_FINAL)/6_final.odb \
+	  HANDOFF_DIR=$(GRADE_HANDOFF) HANDOFF_SDC=constraints/nampula_dru_150.$(mode).sdc \
+	  HANDOFF_OUT=$(GRADE_HANDOFF)/nampula_dru.$(mode).sdc $(HANDOFF_OPENROAD) flow/scripts/handoff_sdc.tcl &&) true
+	$(PYTHON) scripts/check_handoff.py --dir $(GRADE_HANDOFF) --def $(GRADE_FINAL)/6_final.def
+	$(MAKE) --no-print-directory grade-check-lef
+	cd $(GRADE_HANDOFF) && sha256sum * > $(GRADE)/views.sha256
+
+# The grade's abstract against release 1.1's: the same size and every pin
+# shape on the same layer at the same place
+grade-check-lef:
+	$(PYTHON) scripts/check_pins.py --reference-lef $(RELEASE_11_LEF) --lef $(GRADE_HANDOFF)/nampula_dru.lef \
+	  --macro nampula_dru

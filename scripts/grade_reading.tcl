@@ -18,6 +18,7 @@ set corner $::env(CORNER)
 read_routed $::env(DB) $::env(SPEF) $corner $::env(SDC)
 puts [format "PERIOD %.3f ns" [get_property [get_clocks clk_core] period]]
 set lanes [lane_macros]
+set recurrence [dict create]
 
 # Find the registers that take each lane's A_DOUT through buffers alone
 proc registers_fed_by {pins} {
@@ -215,9 +216,48 @@ foreach lane [lsort -integer [dict keys $lanes]] {
     set path [lindex $found 0]
     puts [format "LANE %d %-32s %s slack %7.3f ns from %s to %s" $lane $name $delay [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    dict set recurrence $lane $name [get_property $path slack]
+  }
+
+  # Bank clock against the read-data registers' mean arrival
+  set bank_clock 0.0
+  foreach pin $clock_pins {
+    set bank_clock [expr {max($bank_clock, [get_property $pin arrival_max_rise])}]
+  }
+  set total 0.0
+  foreach register $registers {
+    set total [expr {$total + [get_property [get_pins $register/CLK] arrival_max_rise]}]
+  }
+  dict set recurrence $lane clocks [list $bank_clock [expr {$total / [llength $registers]}]]
+}
+
+# With MIN_SLACK set, fail on a lane whose recurrence keeps less at the slow
+# corner, in either cycle
+set short 0
+if {$corner eq "slow"} {
+  foreach lane [lsort -integer [dict keys $recurrence]] {
+    set figures [dict get $recurrence $lane]
+    lassign [dict get $figures clocks] bank_clock register_clock
+    set least [expr {min([dict get $figures "first cycle"], [dict get $figures "second cycle to A_ADDR"], \
+      [dict get $figures "second cycle to lane registers"])}]
+    puts [format "RECURRENCE lane %d first %.3f to_A_ADDR %.3f to_registers %.3f bank_clock %.3f read_data_clock %.3f skew %.3f least %.3f" \
+      $lane [dict get $figures "first cycle"] [dict get $figures "second cycle to A_ADDR"] \
+      [dict get $figures "second cycle to lane registers"] $bank_clock $register_clock \
+      [expr {$register_clock - $bank_clock}] $least]
+    if {[info exists ::env(MIN_SLACK)] && $::env(MIN_SLACK) ne "" && $least < $::env(MIN_SLACK)} {
+      puts [format "FAIL  lane %d recurrence keeps %.3f ns, below %.3f ns" $lane $least $::env(MIN_SLACK)]
+      incr short
+    }
   }
 }
 
 # Whole-block figures of the corner
 report_worst_slack -$delay -digits 3
 report_tns -digits 3
+if {$short} {
+  puts "RECURRENCE FAIL: $short lanes below $::env(MIN_SLACK) ns"
+  exit 1
+}
+if {[info exists ::env(MIN_SLACK)] && $::env(MIN_SLACK) ne ""} {
+  puts "RECURRENCE PASS: every lane keeps $::env(MIN_SLACK) ns or more in both cycles"
+}

@@ -126,6 +126,10 @@ proc compare_arrival {candidates left right} {
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 
+# A sg13g2_buf_8 repeater's delay with its wire, for predicting a tap's bank
+# clock before it is tried
+set repeater_delay 0.15
+
 # Connect a tap to the branch buffer's input, through a repeater halfway when
 # the tap's driver is over 300 um away, and return the repeater or ""
 proc connect_tap {lane input net tap_x tap_y branch_x branch_y} {
@@ -201,14 +205,21 @@ foreach lane [lsort -integer [dict keys $lanes]] {
     utl::error FLW 964 "Lane $lane has no clock net to tap for its row banks."
   }
 
-  # Try the taps from the latest driver up. The first that leaves the first
-  # cycle its goal gives about the latest bank clock that does, and every
-  # other path into the banks gains from a later one.
+  # Try the tap with the latest driver first. Its bank clock gives the
+  # branch's own delay and the latest bank clock that keeps the goal, and
+  # the taps whose predicted bank clock is about that or earlier follow,
+  # latest first. The first that keeps the goal gives about the latest bank
+  # clock that does, and every other path into the banks gains from a later
+  # one.
   set clock_pins [sta_pins [lmap macro $macros {string cat [$macro getName] /A_CLK}]]
   set data_pins [sta_pins [lmap register $registers {string cat [$register getName] /D}]]
+  set order [lsort -command [list compare_arrival $candidates] [dict keys $candidates]]
   set trials {}
   set chosen ""
-  foreach name [lsort -command [list compare_arrival $candidates] [dict keys $candidates]] {
+  set branch_delay ""
+  while {[llength $order]} {
+    set name [lindex $order 0]
+    set order [lrange $order 1 end]
     lassign [dict get $candidates $name] net driver_arrival dx dy distance
     set repeater [connect_tap $lane $input $net $dx $dy $branch_x $branch_y]
     estimate_parasitics -placement
@@ -225,6 +236,19 @@ foreach lane [lsort -integer [dict keys $lanes]] {
       set middle [[$repeater findITerm X] getNet]
       odb::dbInst_destroy $repeater
       odb::dbNet_destroy $middle
+    }
+    if {$branch_delay eq ""} {
+      set branch_delay [expr {$arrival - $driver_arrival - ($distance > 300 ? $repeater_delay : 0.0)}]
+      set latest [expr {$arrival - ($first_cycle_goal - $slack)}]
+      set predicted {}
+      foreach other $order {
+        lassign [dict get $candidates $other] - other_arrival - - other_distance
+        set bank_clock [expr {$other_arrival + $branch_delay + ($other_distance > 300 ? $repeater_delay : 0.0)}]
+        if {$bank_clock <= $latest + 0.03} {
+          lappend predicted [list $other $bank_clock]
+        }
+      }
+      set order [lmap item [lsort -real -index 1 -decreasing $predicted] {lindex $item 0}]
     }
   }
 
