@@ -211,13 +211,26 @@ clock-tree: views
 picture:
 	$${PYTHON_EXE:-$(PYTHON)} scripts/layout_picture.py $(dir $(ROUTED_DB))6_final.def doc/images/routed.png
 
+# The 150 MHz grade builds beside release 1.1 on GRADE_CORES threads, and its
+# checks follow those of releases 1.1 and 1.2, whose views some of them read
+GRADE_CORES ?= 6
+
 # Rebuild every stage from the sources, repair the routed block, make the
-# release 1.2 change on it, and run sign-off of both releases with the
-# project's own checks (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+# release 1.2 change on it, build the release 1.3 grade, and run sign-off of
+# the three releases with the project's own checks (SIGNOFF_ARGS=--record
+# renews runs/signoff.csv)
 signoff:
-	$(MAKE) --no-print-directory synth floorplan place cts grt route final eco eco2
-	$(MAKE) --no-print-directory eco-copy eco-synth depth-eco
-	NUM_CORES=$(NUM_CORES) VARIANT=$(VARIANT) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh
+	$(MAKE) --no-print-directory grade-copy
+	mkdir -p build/grade150/logs
+	set -o pipefail; \
+	$(MAKE) --no-print-directory grade-build GRADE_CORES=$(GRADE_CORES) > build/grade150/logs/build.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory synth floorplan place cts grt route final eco eco2 \
+	  && $(MAKE) --no-print-directory eco-copy eco-synth depth-eco; status=$$?; \
+	wait $$grade || { echo "FAIL: the grade's build stopped (see build/grade150/logs/build.log)"; tail -n 20 build/grade150/logs/build.log; exit 1; }; \
+	exit $$status
+	NUM_CORES=$(NUM_CORES) VARIANT=$(VARIANT) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh; first=$$?; \
+	NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/grade_checks.sh; second=$$?; \
+	exit $$((first || second))
 
 # Hand-off views and release tables
 include flow/handoff.mk

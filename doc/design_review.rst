@@ -397,3 +397,75 @@ which added R5-1 to R5-5.
        database.
      - ``make check-floorplan-eco``, spare table, ``scripts/test_checks.sh``
        cases with a taken list
+
+Review of the 150 MHz grade
+---------------------------
+
+Release 1.3 is a faster speed grade of release 1.2, laid out afresh in
+release 1.1's outline with release 1.1's pins. Its plan was read against the
+requirements, release 1.1's flow and the clean run r28, which added R6-1 to
+R6-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - Release 1.1's pins were placed by ``place_pins`` in regions derived
+       from the macros, so a new netlist or macro placement would move them,
+       and the grade would no longer fit release 1.1's slot.
+     - serious
+     - ``scripts/write_pins.tcl`` writes every pin shape of release 1.1's
+       database to ``flow/grade150_pins.txt``, and the grade's floorplan
+       places them from that file, fixed, without ``place_pins``. The
+       floorplan's pins and the hand-off abstract are compared with the file
+       and with release 1.1's abstract.
+     - ``make grade-check-pins``, ``make grade-check-lef``,
+       ``scripts/test_checks.sh`` pin cases
+   * - R6-2
+     - ``make signoff`` writes ``build/eco/tree`` while release 1.1 builds,
+       and the ECO's bad-input cases rewrite it three times, once with the
+       fault patch in. A grade built in that copy would lose its results.
+     - serious
+     - The grade has its own copy, ``build/grade150/tree``, written once by
+       ``make grade-copy`` at the start of a build. Its ``build/`` is a link
+       to ``build/grade150/work``, which holds the flow results and
+       sign-off's output, and no other target writes there. The grade's own
+       bad-input case for the copy writes a copy of its own.
+     - ``make grade-test-checks``, the ``make signoff`` order
+   * - R6-3
+     - A change to release 1.1's RTL or build scripts for the grade would
+       change releases 1.1 and 1.2 without a run that shows it.
+     - serious
+     - The grade's RTL change is ``eco/grade150/spare_word.patch``, applied
+       in its copy after the depth patch, and its flow steps are its own
+       files (``flow/grade150_config.mk``, ``flow/scripts/grade150_*.tcl``).
+       In the same run, the ECO's start checksum shows release 1.1's GDS
+       unchanged and release 1.2's hand-off views are compared with run
+       r28's checksums.
+     - ``eco/start.sha256``, ``make release-1.2-views``
+   * - R6-4
+     - The final run builds three configurations, which on one thread pool
+       would take well over the time of a session.
+     - moderate
+     - ``make signoff`` builds the grade beside release 1.1 on
+       ``GRADE_CORES`` (6) threads while release 1.1 takes ``NUM_CORES``
+       (8), and runs the grade's checks after those of releases 1.1 and
+       1.2, whose views some of them read.
+     - ``make signoff``, the release run's log
+   * - R6-5
+     - At 150 MHz release 1.2's power scales to 52.79 mW against the
+       grade's 54.0 mW, so the bank branches, the heavier repair and any
+       added stage have 1.2 mW between them.
+     - serious
+     - Each variant is estimated after the tree with release 1.2's workload
+       at the grade's clock and the banks counted by their cycles, with the
+       estimate's own bias measured on release 1.2's routed block, and must
+       keep 53.0 mW before routing. Sign-off's figure with the banks by
+       their cycles must keep 54.0 mW.
+     - ``make grade-power-estimate`` (run r30), ``make grade-bank-power``

@@ -518,6 +518,83 @@ gate in the dump of the cycles out of reset.
 
 .. include:: tables/enable_activity.inc
 
+Clocking of the 150 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 runs ``clk_core`` at 6.667 ns with release 1.2's function, the
+same port budgets in ns, 225/50 ps of uncertainty and 5% of derate. At that
+period release 1.1's layout misses by 0.644 ns (run r29), and the recurrence's
+first cycle by 0.160 ns, because its tree clocks the row banks 0.52 ns after
+the read-data registers. The grade's tree differs from release 1.1's in three
+places.
+
+**Bank clock branches.** The row banks' ``A_CLK`` pins leave ``clk_core``
+before the tree is built, so the tree builder neither balances them nor
+delays them. After the tree, each lane's two banks hang on a branch of their
+own: net ``clk_bank_laneN``, driven by ``clkbuf_bank_laneN`` (an
+``sg13g2_buf_8`` halfway between the two clock pins), whose input taps an
+ungated net of the register tree above the lane's read-data registers. A tap
+driven more than 300 um away is reached through a repeater
+(``clkbuf_bank_laneN_tap``), and none lies beyond 700 um. The flow tries the
+taps from the latest driver up and keeps the first that leaves the first
+cycle ``GRADE_FIRST_CYCLE_SLACK`` (0.40 ns) at the tree's estimate. The
+skew of a lane is the read-data registers' mean clock arrival less the bank
+clock. It moves these paths:
+
+==================================== ====== ===================================
+Path                                 Moves  Margin that carries it
+==================================== ====== ===================================
+first cycle, ``A_CLK`` to the        gains  set to 0.40 ns at the estimate,
+read-data registers                         0.15 ns routed
+second cycle, read-data registers    loses  0.76 to 0.82 ns in run r29 before
+to ``A_ADDR``                               the skew
+lane control to ``A_ADDR``           loses  setup repair at the grade's period
+row-write bus to ``A_DIN``,          loses  3.6 ns and more in run r29
+``A_WEN``, ``A_MEN``, ``A_REN``
+hold at every bank input             gains  the skew at the fast corner
+hold at the read-data registers      loses  1.7 ns and more at the fast corner
+==================================== ====== ===================================
+
+The candidate registers take the read-data registers' clock, so the branch
+does not move them. The first cycle's goal is the least that covers the
+routed floor of 0.15 ns and the difference between the estimate and
+sign-off's extraction of the ``A_DOUT`` wires, since any skew beyond it
+comes off the address paths. With the earlier bank clock, hold repair no
+longer needs a delay cell on the search address (release 1.1 had one of
+0.834 ns in lane 2), and the address hold check stays. The lanes' branches
+of run r30 (tree estimate):
+
+==== ============================ ================ ========== ======= ===========
+Lane Tap                          Read-data clock  Bank clock Skew    First cycle
+==== ============================ ================ ========== ======= ===========
+0    ``clknet_2_1_0_clk_core_regs`` 2.474 ns         2.160 ns   0.314 ns 0.540 ns
+1    ``clknet_3_6_0_clk_core_regs`` 2.399 ns         2.170 ns   0.228 ns 0.449 ns
+2    ``clknet_2_0_0_clk_core_regs`` 2.522 ns         2.247 ns   0.276 ns 0.572 ns
+3    ``clknet_2_2_0_clk_core_regs`` 2.472 ns         2.227 ns   0.245 ns 0.438 ns
+==== ============================ ================ ========== ======= ===========
+
+**ISP ready branch.** ``m_isp_tready`` has an input budget of 4.9 ns, which
+leaves 1.767 ns of the period, 1.19 ns after uncertainty and the scan flop's
+setup, for the port buffer, the skid buffer's load enable and its fanout.
+The registers that the port reaches (the ``m_isp_`` output registers and
+``spare_valid``, 20 of them) therefore take their clock through
+``GRADE_ISP_STAGES`` (two) ``sg13g2_buf_4`` stages below their own leaf,
+nets ``clk_isp_G_S``. They drive the ``m_isp_`` outputs, whose 4.9 ns output
+budget leaves about 0.6 ns at the mean arrival, so the branch moves slack
+from the outputs to the ready paths.
+
+**Spare entry.** In release 1.1 the skid buffer's spare entry loaded only
+when the port did not take a popped word, so ``m_isp_tready`` also reached
+its 18 registers. In the grade (``eco/grade150/spare_word.patch``) the spare
+entry copies every popped word, and ``spare_valid`` alone marks the copy as
+held. A held word is never overwritten, since a pop needs ``spare_valid``
+low, so the ports see the same stream.
+
+After release 1.1's repair, the flow removes chains of single-fanout
+rebuffer cells that setup repair strings on side paths (38 in series in one
+lane path of run r30), then repairs setup again without rebuffering, and
+hold.
+
 Transitions
 -----------
 

@@ -28,9 +28,14 @@ GRADE_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME
                  NUM_CORES=$(GRADE_CORES) SRAM_VIEWS=$(VIEWS)/flow
 GRADE_OPENROAD = openroad -no_init -no_splash -exit -threads $(GRADE_CORES)
 
-.PHONY: grade-copy grade-tree grade-synth grade-floorplan grade-place grade-cts grade-grt \
+.PHONY: grade-build grade-copy grade-tree grade-synth grade-floorplan grade-place grade-cts grade-grt \
         grade-route grade-final grade-eco grade-eco2 grade-eco-round grade-eco-check \
         grade-signoff grade-record-back grade-function grade-check-pins
+
+# Build the grade from its copy, every stage and both ECO rounds
+grade-build: views
+	$(MAKE) --no-print-directory grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route \
+	  grade-final grade-eco grade-eco2
 
 # Write the copy and its link to the results
 grade-copy:
@@ -236,3 +241,57 @@ grade-handoff: views
 grade-check-lef:
 	$(PYTHON) scripts/check_pins.py --reference-lef $(RELEASE_11_LEF) --lef $(GRADE_HANDOFF)/nampula_dru.lef \
 	  --macro nampula_dru
+
+# The grade's recurrence on sign-off's extraction, with each lane's bank
+# clock skew, failing below 0.15 ns in either cycle
+GRADE_MIN_RECURRENCE ?= 0.15
+GRADE_REPORTS        := $(GRADE)/reports
+
+.PHONY: grade-recurrence grade-bank-power grade-test-checks
+grade-recurrence: views
+	mkdir -p $(GRADE_REPORTS)
+	set -o pipefail; DB=$(GRADE_FINAL)/6_final.odb SPEF=$(GRADE_SIGNOFF_DIR)/parasitics \
+	  SDC=constraints/nampula_dru_150.func.sdc SRAM_VIEWS=$(VIEWS) CORNER=slow MIN_SLACK=$(GRADE_MIN_RECURRENCE) \
+	  $(REPORT_RUN) scripts/grade_reading.tcl | tee $(GRADE_REPORTS)/recurrence.log
+
+# Power with the row banks counted by their cycles, against the grade's
+# target of 54.0 mW
+GRADE_POWER_TARGET ?= 54.0
+GRADE_RUN          ?= grade
+GRADE_BANK_OUT     ?=
+
+grade-bank-power:
+	mkdir -p $(GRADE_REPORTS)
+	set -o pipefail; $(PYTHON) scripts/bank_power.py --activity $(GRADE_SIGNOFF_DIR)/activity/activity.tcl \
+	  --instances $(GRADE_SIGNOFF_DIR)/power/instances.tsv --run $(GRADE_RUN) --limit-mw $(GRADE_POWER_TARGET) \
+	  $(if $(GRADE_BANK_OUT),--out $(GRADE_BANK_OUT)) | tee $(GRADE_REPORTS)/bank_power.log
+
+# Each grade check fails on a bad input: a patch that does not apply (in a
+# copy of its own, so the grade's copy stays), release 1.1's layout at the
+# grade's period, a changed release 1.2 view, and a power limit below the
+# figure
+GRADE_BAD          := $(GRADE)/bad_inputs
+RELEASE_11_SIGNOFF ?= $(CURDIR)/build/signoff/nampula_dru
+
+grade-test-checks:
+	rm -rf $(GRADE_BAD)
+	mkdir -p $(GRADE_BAD)/views
+	@misses=0; expect_fail() { \
+	  local name=$$1 pattern=$$2; shift 2; \
+	  if "$$@" >$(GRADE_BAD)/$$name.log 2>&1; then echo "MISS  $$name: the check passed"; misses=$$((misses + 1)); \
+	  elif ! grep -q -- "$$pattern" $(GRADE_BAD)/$$name.log; then \
+	    echo "MISS  $$name: failed without '$$pattern' (see $(GRADE_BAD)/$$name.log)"; misses=$$((misses + 1)); \
+	  else echo "OK    $$name: $$(grep -m1 -- "$$pattern" $(GRADE_BAD)/$$name.log)"; fi; }; \
+	expect_fail patch_does_not_apply "FAIL: eco/faults/ones_valid.patch does not apply" \
+	  $(MAKE) --no-print-directory grade-copy GRADE=$(GRADE_BAD)/grade GRADE_PATCHES=eco/faults/ones_valid.patch; \
+	expect_fail recurrence_release_1.1 "RECURRENCE FAIL" \
+	  $(MAKE) --no-print-directory grade-recurrence GRADE_REPORTS=$(GRADE_BAD)/reports \
+	    GRADE_FINAL=$(WORK)/results/ihp-sg13g2/nampula_dru/eco2 GRADE_SIGNOFF_DIR=$(RELEASE_11_SIGNOFF); \
+	cp -r $(RELEASE_12_VIEWS)/. $(GRADE_BAD)/views/; \
+	printf '\n' >> $(GRADE_BAD)/views/nampula_dru.func.sdc; \
+	expect_fail release_1.2_view_changed "nampula_dru.func.sdc: FAILED" \
+	  $(MAKE) --no-print-directory release-1.2-views RELEASE_12_VIEWS=$(GRADE_BAD)/views; \
+	expect_fail power_over_target "FAIL  block" \
+	  $(MAKE) --no-print-directory grade-bank-power GRADE_REPORTS=$(GRADE_BAD)/reports GRADE_POWER_TARGET=10.0; \
+	((misses == 0)) || { echo "FAIL: $$misses grade checks passed a bad input"; exit 1; }; \
+	echo "PASS every grade check failed on its bad input"

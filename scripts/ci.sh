@@ -44,6 +44,14 @@ make eco-copy
 step "ECO sign-off: design, bench, coverage and mutants in the copy"
 make eco-function NUM_CORES="$NUM_CORES"
 
+# Release 1.3, the 150 MHz grade, carries release 1.2's function and its own
+# patch, in a copy of its own
+step "grade copy: patched RTL, model checks and cases"
+make grade-copy
+
+step "grade sign-off: design, bench, coverage and mutants in the copy"
+make grade-function GRADE_CORES="$NUM_CORES"
+
 step "flow through placement, with its checks"
 make place NUM_CORES="$NUM_CORES"
 
