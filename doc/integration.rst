@@ -15,6 +15,57 @@ gave the same figures. Each table names the run that gave it.
 
 .. include:: tables/status.inc
 
+Speed grade 150 MHz
+-------------------
+
+Release 1.3 is a second speed grade of release 1.2: the same function, with
+``clk_core`` at 150 MHz (6.667 ns) in function and at up to 25 MHz in scan
+test, in release 1.1's outline with release 1.1's pins. You can place either
+grade into the same slot. The grade is a new layout, so every view is its
+own. The figures below come from run r31 (``make grade-signoff`` on the
+grade's routed block, variant ``grade150_eco2``) unless a line names
+another run.
+
+These views differ from release 1.2's, and you must take all of them for
+the grade:
+
+* the GDS, netlist and SPEFs of a new placement, tree and routing,
+* the Liberty views, whose clock pin states a longer insertion delay
+  (``min_clock_tree_path`` 1.61 ns and ``max_clock_tree_path`` 2.25 ns for a
+  rising edge at the slow corner, against 1.49 and 2.16 ns in release 1.2),
+* the SDCs, with the 6.667 ns period and a reset bound of 6.667 ns.
+
+The LEF is release 1.1's byte for byte: the same size, the same pin shapes
+on the same layers, the same supply straps and the same obstruction. The
+grade's pins are placed from a file written from release 1.1's database,
+and the hand-off abstract is checked against release 1.1's.
+
+The port budgets stay the same in ns, so they take a larger share of the
+shorter period: 3.0 ns is 45% of it (40% at 133 MHz), 3.4 ns is 51%, and the
+ISP interface's 4.9 ns is 73.5% (65%). The chip's logic on these ports must
+meet the same ns figures at 150 MHz, which leaves it less room than at 133
+MHz only through its own period.
+
+Inside the block, the tree has two kinds of branch that release 1.2 lacks.
+Each lane's two row banks hang on a branch of their own
+(``clk_bank_lane0`` to ``clk_bank_lane3``), clocked 0.23 to 0.41 ns before
+the lane's read-data registers, so that the memory access fits its cycle.
+The registers behind ``m_isp_tready`` (the ``m_isp_`` output registers and
+``spare_valid``) take their clock through two extra buffers, so that the
+ready input's 4.9 ns budget fits. Both are built by the flow and need
+nothing from the chip, but they are the reason the clock arrival spreads
+over more than in release 1.2 (port skew 0.375 ns against 0.280 ns, within
+sign-off's clock check).
+
+The grade draws 40.02 mW at the typical corner for the workload by
+sign-off's figure, and 51.86 mW with the row banks counted by their cycles
+(see "Row bank power"), against its target of 54.0 mW. Release 1.2's 46.81
+mW at 133 MHz is 52.79 mW at 150 MHz, so the grade spends slightly less
+energy a cycle. Budget 51.86 mW. The static IR drop is 0.099%.
+
+The grade keeps release 1.2's spares (324 cells in 18 groups, none taken)
+and its eight scan chains, and its scan shift rate is the same.
+
 Changes in release 1.2
 ----------------------
 
