@@ -29,3 +29,6 @@ r25,cb5088a,make signoff (clean; release 1.1 sources) SIGNOFF PASS,0.209,0.000,0
 r26,ce57f9d,depth ECO on r25's database (development) SIGNOFF FAIL on nets_rerouted 46 of 47 then fixed,0.208,0.000,0.041,0,0,1164138,29653,62.80
 r27,292098e,make signoff (clean; releases 1.1 and 1.2) both SIGNOFF PASS; one own check failed,0.208,0.000,0.041,0,0,1164138,29653,62.80
 r28,b28eab5,make signoff (clean; releases 1.1 and 1.2) SIGNOFF PASS both; every own check passed,0.208,0.000,0.041,0,0,1164138,29653,62.80
+r29,7f3fb63,reading of release 1.1's eco2 database (r28) at 6.667 ns on sign-off's extraction (STA only; 170 failing; TNS is the failing endpoints' sum),-0.644,-44.6,,,,,,
+r30,1b0ae50,grade tree variants a1 to a3 at the tree stage (a1 39 and a2 36 failing; a3 none) figures of a3,0.113,0.000,0.029,,,,,
+r31,1b0ae50,grade routed and ECO rounds (development; nampula_dru_150) SIGNOFF PASS,0.163,0.000,0.050,0,0,,29794,62.79

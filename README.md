@@ -391,7 +391,7 @@ and Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI run: the model checks, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, the recurrence report, the four-state reset check and the scan flush |
-| `make signoff` | every stage from the sources to GDS, both ECO rounds (each checked against its input), the release 1.2 change, the full sign-off run of both releases, and the project's own checks, hand-off views and routed bad-input cases on each; it took 2 h 18 min on eight cores in r28 (1 h 30 min for release 1.1 alone in r25) |
+| `make signoff` | every stage from the sources to GDS, both ECO rounds (each checked against its input), the release 1.2 change, the release 1.3 grade built beside release 1.1 (`NUM_CORES` and `GRADE_CORES` threads, 8 and 6 by default), the full sign-off run of the three releases, and the project's own checks, hand-off views and bad-input cases on each; it took 2 h 18 min on eight cores in r28 for releases 1.1 and 1.2 (1 h 30 min for release 1.1 alone in r25) |
 | `tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `python3 -m unittest discover -s model` | the reference model's own checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, each from the stage before (variant `base`) |
@@ -408,11 +408,28 @@ and Python 3.
 | `make eco-signoff` | sign-off of release 1.2 in the copy (`SIGNOFF_ARGS=--record` brings its rows back to `runs/signoff.csv`) |
 | `make depth-eco-compare`, `make depth-eco-report`, `make gds-compare`, `make depth-eco-antenna`, `make depth-eco-bank-power`, `make handoff-eco` | release 1.2's endpoint comparison with 1.1, the patch's paths and wires, the mask comparison, the strict antenna deck, the power with the banks counted by their cycles, and the hand-off views in `build/handoff_depth_eco/` |
 | `make check-floorplan-eco`, `make scan-flush-eco` | the floorplan and scan check and the scan flush of release 1.2's routed database |
+| `make grade-copy` | release 1.3's copy of the tree in `build/grade150/tree`: the depth patch and the grade's own patches applied with no fuzz, the ECO's cases generated, the model checks run, and its `build/` linked to `build/grade150/work` |
+| `make grade-build GRADE_CORES=6` | every stage of the grade from its copy (`grade-synth`, `grade-floorplan`, `grade-place`, `grade-cts`, `grade-grt`, `grade-route`, `grade-final`, `grade-eco`, `grade-eco2`, each runnable alone; variants `grade150`, `grade150_eco`, `grade150_eco2`) |
+| `make grade-function` | the grade configuration's design, bench, coverage and mutant checks in the copy, as CI runs them |
+| `make grade-signoff` | sign-off of release 1.3 in the copy (`SIGNOFF_ARGS=--record` brings its rows back to `runs/signoff.csv`) |
+| `make grade-power-estimate` | the power estimate after the tree stage at the typical corner, with the row banks counted by their cycles, against 53.0 mW plus the estimate's bias |
+| `make grade-handoff`, `make grade-check-lef`, `make grade-check-pins` | the grade's hand-off views in `build/grade150/work/handoff/` with their consistency check and checksums, and its abstract and floorplan pins against release 1.1's |
+| `make grade-recurrence`, `make grade-bank-power` | the grade's routed recurrence with each lane's bank clock skew (fails below 0.15 ns), and its power with the banks counted by their cycles (fails above 54.0 mW) |
+| `make release-1.2-views`, `make grade-test-checks` | release 1.2's hand-off views against run r28's checksums, and the grade checks on their bad inputs |
 | `make picture` | the layout picture above |
 | `make power-sources` | the sign-off feed points from the floorplan's grid (`signoff/nampula_dru.power.toml`) |
 | `make liberty-arcs`, `make recurrence-table`, `make integration-tables` | with `RELEASE_RUN` set: the Liberty arc table, the recurrence table and the per-run tables of `doc/integration.rst` |
 
 Build results go to `build/`, which is not part of the repository.
+
+### Rebuilding each release
+
+| Release | How to rebuild it |
+|---|---|
+| 1.3 (150 MHz grade) | `make signoff` in this tree builds it beside releases 1.1 and 1.2 and signs off all three. Alone: `make views grade-copy grade-build grade-signoff`, then `make grade-handoff grade-recurrence grade-bank-power`; `grade-check-lef` and `grade-test-checks` also read release 1.1's and 1.2's builds |
+| 1.2 (depth ECO) | `make signoff` in this tree; alone, after release 1.1's build: `make eco-copy eco-synth depth-eco eco-signoff handoff-eco` |
+| 1.1 (power recovery) | `make synth floorplan place cts grt route final eco eco2`, then `signoff run signoff/nampula_dru.toml` and `make handoff`; its sources and flow are those of `cb5088a`, and `978ebe0` is its release commit |
+| 1.0 | check out `409fe30` (its release commit, with the sources of run r19 at `8d81e16`) and run `make signoff` there |
 
 ## Layout of the repository
 
