@@ -218,9 +218,11 @@ GRADE_CORES ?= 6
 # Rebuild every stage from the sources, repair the routed block, make the
 # release 1.2 change on it, build the release 1.3 grade, and run sign-off of
 # the three releases with the project's own checks (SIGNOFF_ARGS=--record
-# renews runs/signoff.csv)
+# renews runs/signoff.csv). The SRAM views are written before the two builds
+# start, since both would write them at once (run r32).
 signoff:
 	$(MAKE) --no-print-directory grade-copy
+	$(MAKE) --no-print-directory views
 	mkdir -p build/grade150/logs
 	set -o pipefail; \
 	$(MAKE) --no-print-directory grade-build GRADE_CORES=$(GRADE_CORES) > build/grade150/logs/build.log 2>&1 & grade=$$!; \
