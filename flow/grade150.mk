@@ -295,3 +295,8 @@ grade-test-checks:
 	  $(MAKE) --no-print-directory grade-bank-power GRADE_REPORTS=$(GRADE_BAD)/reports GRADE_POWER_TARGET=10.0; \
 	((misses == 0)) || { echo "FAIL: $$misses grade checks passed a bad input"; exit 1; }; \
 	echo "PASS every grade check failed on its bad input"
+
+# Draw the grade's routed block for the README
+.PHONY: grade-picture
+grade-picture:
+	$${PYTHON_EXE:-$(PYTHON)} scripts/layout_picture.py $(GRADE_FINAL)/6_final.def doc/images/routed_150.png
