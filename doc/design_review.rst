@@ -448,7 +448,8 @@ R6-5.
        In the same run, the ECO's start checksum shows release 1.1's GDS
        unchanged and release 1.2's hand-off views are compared with run
        r28's checksums.
-     - ``eco/start.sha256``, ``make release-1.2-views``
+     - ``eco/start.sha256``, ``make release-1.2-views`` (both passed in run
+       r33)
    * - R6-4
      - The final run builds three configurations, which on one thread pool
        would take well over the time of a session.
@@ -457,7 +458,8 @@ R6-5.
        ``GRADE_CORES`` (6) threads while release 1.1 takes ``NUM_CORES``
        (8), and runs the grade's checks after those of releases 1.1 and
        1.2, whose views some of them read.
-     - ``make signoff``, the release run's log
+     - ``make signoff``, run r33 (341 min at 8 and 6 threads; the three
+       DRC runs took about an hour each)
    * - R6-5
      - At 150 MHz release 1.2's power scales to 52.79 mW against the
        grade's 54.0 mW, so the bank branches, the heavier repair and any

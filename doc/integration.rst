@@ -22,7 +22,7 @@ Release 1.3 is a second speed grade of release 1.2: the same function, with
 ``clk_core`` at 150 MHz (6.667 ns) in function and at up to 25 MHz in scan
 test, in release 1.1's outline with release 1.1's pins. You can place either
 grade into the same slot. The grade is a new layout, so every view is its
-own. The figures below come from run r31 (``make grade-signoff`` on the
+own. The figures below come from run r33 (``make signoff``, the grade's sign-off on the
 grade's routed block, variant ``grade150_eco2``) unless a line names
 another run.
 
@@ -31,7 +31,7 @@ the grade:
 
 * the GDS, netlist and SPEFs of a new placement, tree and routing,
 * the Liberty views, whose clock pin states a longer insertion delay
-  (``min_clock_tree_path`` 1.61 ns and ``max_clock_tree_path`` 2.25 ns for a
+  (``min_clock_tree_path`` 1.61 ns and ``max_clock_tree_path`` 2.23 ns for a
   rising edge at the slow corner, against 1.49 and 2.16 ns in release 1.2),
 * the SDCs, with the 6.667 ns period and a reset bound of 6.667 ns.
 
@@ -54,14 +54,14 @@ The registers behind ``m_isp_tready`` (the ``m_isp_`` output registers and
 ``spare_valid``) take their clock through two extra buffers, so that the
 ready input's 4.9 ns budget fits. Both are built by the flow and need
 nothing from the chip, but they are the reason the clock arrival spreads
-over more than in release 1.2 (port skew 0.375 ns against 0.280 ns, within
+over more than in release 1.2 (port skew 0.362 ns against 0.280 ns, within
 sign-off's clock check).
 
-The grade draws 40.02 mW at the typical corner for the workload by
-sign-off's figure, and 51.86 mW with the row banks counted by their cycles
+The grade draws 40.01 mW at the typical corner for the workload by
+sign-off's figure, and 51.85 mW with the row banks counted by their cycles
 (see "Row bank power"), against its target of 54.0 mW. Release 1.2's 46.81
 mW at 133 MHz is 52.79 mW at 150 MHz, so the grade spends slightly less
-energy a cycle. Budget 51.86 mW. The static IR drop is 0.099%.
+energy a cycle. Budget 51.85 mW. The static IR drop is 0.100%.
 
 The grade keeps release 1.2's spares (324 cells in 18 groups, none taken)
 and its eight scan chains, and its scan shift rate is the same.

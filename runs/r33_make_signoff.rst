@@ -29,7 +29,7 @@ release 1.1 sign-off           20:45-21:39   SIGNOFF PASS (DRC 3,293 s)
 release 1.1 own checks         21:39-21:47   all passed
 release 1.2 sign-off           21:47-22:52   SIGNOFF PASS
 release 1.2 own checks         22:52-23:17
-grade sign-off, checks         23:17-        see the verdict lines
+grade sign-off, checks         23:17-00:30  see the verdict lines
 ============================== ============= =================================
 
 CI (``.ci/run`` on a fresh clone of ``c66bc2c``, four cores) ran beside the
@@ -92,8 +92,37 @@ Every lane keeps 0.239 ns or more in both cycles, against the floor of
 Sign-off figures of the grade
 -----------------------------
 
-The grade's sign-off and checks in this run had not ended when this part
-of the record was written.
+From the grade's sign-off in this run (``report.json``):
+
+============================== ==============================================
+Figure                         Value
+============================== ==============================================
+setup, worst (func, slow)      +0.056 ns, ``m_isp_tready`` to ``spare_valid``
+hold, worst (fast)             +0.050 ns, lane 1 ``write_data[1]`` to
+                               ``A_DIN[1]``
+scan setup, worst (slow)       +1.486 ns
+port skew                      0.362 ns
+clock slew                     126.7 ps (goal 150)
+static IR drop                 0.100% (1.204 mV)
+power, ``workload``, typical   40.01 mW; 51.85 mW with the banks by their
+                               cycles (``make grade-bank-power``, target 54.0)
+cells                          22,712 synthesized, 29,781 placed
+wire length                    1,661.0 mm
+coverage                       100% of lines, 98.8% of branches
+mutants                        30 of 30 and 18 of 20 (survivors 93 and 94)
+fault                          the depth patch taken out fails ``bench``
+============================== ==============================================
+
+The figures that ``--record`` wrote to ``runs/signoff.csv`` for all three
+configurations: release 1.1's and 1.2's rows equal those of run r28, and
+the grade's replace those of the development run r31. Release 1.2's
+hand-off views had run r28's checksums, and its start checksum showed
+release 1.1's GDS unchanged, so releases 1.1 and 1.2 rebuilt as released.
+
+The grade's power: clock tree, registers and logic come from sign-off's
+analysis of the ``workload`` activity at the typical corner; the row banks
+are counted by their read, write and idle cycles (12.59 mW by sign-off,
+24.35 mW by their cycles).
 
 Verdict lines
 -------------
@@ -127,4 +156,20 @@ Verdict lines
    PASS every routed check of the change failed on its bad input
    PASS release 1.2 checks on bad inputs
    SIGN-OFF RUN: every step passed (9108 s)
-   (the grade's lines follow when its part of the run ends)
+   SIGNOFF PASS nampula_dru_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+   PASS release 1.3 sign-off
+   PASS release 1.3 pins at the floorplan
+   PASS release 1.3 scan shift through every chain
+   PASS release 1.3 four-state reset check
+   PASS release 1.3 floorplan, spares and scan targets
+   PASS release 1.3 routed recurrence, 0.15 ns in every lane
+   PASS release 1.3 clock arrival
+   PASS release 1.3 hand-off views, abstract against release 1.1's
+   PASS release 1.3 power with the row banks counted by their cycles
+   PASS release 1.2's hand-off views have run r28's checksums
+   PASS release 1.2 hand-off views against run r28
+   PASS every grade check failed on its bad input
+   PASS release 1.3 checks on bad inputs
+   GRADE RUN: every step passed (4413 s)
+
+The whole command took 341 min (``real 341m0.6s``), ending at 00:30.

@@ -33,3 +33,4 @@ r29,7f3fb63,reading of release 1.1's eco2 database (r28) at 6.667 ns on sign-off
 r30,1b0ae50,grade tree variants a1 to a3 at the tree stage (a1 39 and a2 36 failing; a3 none) figures of a3,0.113,0.000,0.029,,,,,
 r31,1b0ae50,grade routed and ECO rounds (development; nampula_dru_150) SIGNOFF PASS,0.163,0.000,0.050,0,0,,29794,62.79
 r32,22ca7d8,make signoff (clean; releases 1.1 1.2 and 1.3) stopped after 35 min: the grade build failed at its start writing the SRAM views beside release 1.1 build; views now written first,,,,,,,,
+r33,c66bc2c,make signoff (clean; releases 1.1 1.2 and 1.3 at 8 and 6 threads) SIGNOFF PASS all three; every own check passed; grade figures,0.056,0.000,0.050,0,0,,29781,62.78

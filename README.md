@@ -9,21 +9,27 @@ order. It is one flat hard macro on IHP SG13G2, clocked by `clk_core` at
 standard cells after routing, 324 spare cells among them. The design is one
 level: there is no hardened partition inside it.
 
-**Release 1.3 (150 MHz grade), in progress.** A faster speed grade of
-release 1.2: `clk_core` at 150 MHz (6.667 ns), the same function, release
-1.1's outline and pins, so the chip can take either grade into the same
-slot, at 2,999.4 cycles per 1,000 pixels, 50.0 Mpixel/s. It is a new layout
-with its own placement, clock tree and routing. Its development run r31 (commit
-`1b0ae50`, this session's build) gave SIGNOFF PASS for `nampula_dru_150` in both modes at all
-three corners: setup +0.163 ns, hold +0.050 ns, 40.02 mW by sign-off and
-51.86 mW with the row banks counted by their cycles (target 54.0), every
-lane's recurrence 0.247 ns or more in both cycles, and the abstract the same
-file as release 1.1's. Its `--release` on that database passed as well
-(30 checks). Not yet done: the clean `make signoff` that builds all three
-releases together from an empty `build/`, and CI on the release commit.
-`runs/r29_grade_reading.rst` reads release 1.1 at 6.667 ns,
-`runs/r30_grade_tree.rst` judges three variants before routing, and
-`runs/r31_grade_route.rst` routes and signs off the third.
+**Release 1.3 (150 MHz grade).** A faster speed grade of release 1.2:
+`clk_core` at 150 MHz (6.667 ns), the same function, release 1.1's outline
+and pins, so the chip can take either grade into the same slot, at 2,999.4
+cycles per 1,000 pixels, 50.0 Mpixel/s. It is a new layout with its own
+placement, clock tree and routing. `make signoff` from a clean clone of
+commit `c66bc2c`, with an empty `build/` and `HOME`, built the grade on six
+threads beside release 1.1 on eight, made the release 1.2 change, and gave
+SIGNOFF PASS for `nampula_dru`, `nampula_dru_depth_eco` and
+`nampula_dru_150` in both modes at all three corners, with every project
+check of the three passing (run r33, 5 h 41 min, of which DRC took about an hour a
+release). The grade keeps setup
++0.056 ns and hold +0.050 ns, draws 40.01 mW by sign-off and 51.85 mW with
+the row banks counted by their cycles (target 54.0), keeps 0.239 ns or more
+in both recurrence cycles of every lane, and its abstract is release 1.1's
+file byte for byte. Release 1.2's hand-off views came out with run r28's
+checksums in the same run. The grade's `signoff run --release` on r33's
+database gave SIGNOFF PASS (30 checks, record and goals among them).
+`runs/release_1.3.rst` records the release and the CI run on its record commit,
+`runs/r33_make_signoff.rst` the run, `runs/r29_grade_reading.rst` the
+reading of release 1.1 at 6.667 ns, `runs/r30_grade_tree.rst` the three tree
+variants, and `runs/r31_grade_route.rst` the development run.
 
 How the grade is kept: release 1.1's RTL and build scripts stay as they are.
 `make grade-copy` writes the tree to `build/grade150/tree`, applies
@@ -34,10 +40,10 @@ results and sign-off's output live. The grade's inputs are `design_150.json`,
 settings with the grade's pins, chain hook and tree hooks),
 `flow/grade150_pins.txt` and `signoff/nampula_dru_150.toml`.
 
-![Routed 150 MHz grade, run r31](doc/images/routed_150.png)
+![Routed 150 MHz grade, run r33](doc/images/routed_150.png)
 
-The grade's layout (run r31) keeps release 1.1's floorplan: the same macro
-places, lane channels and strips, with the pins fixed from the pin file.
+The grade's layout (run r33, `make grade-picture`) keeps release 1.1's
+floorplan: the same macro places, lane channels and strips, with the pins fixed from the pin file.
 
 **Release 1.2 (depth ECO).** A depth of 0xFFFF now converts to disparity 0,
 as a depth of 0 does, so the search no longer takes a pixel beyond the
@@ -141,8 +147,8 @@ north edge, and the output stage in the east strip.
 
 ## Targets and results
 
-Release 1.3's figures come from its development run r31 (commit
-`1b0ae50`, variant `grade150_eco2`, configuration `nampula_dru_150`), at
+Release 1.3's figures come from run r33 (commit
+`c66bc2c`, variant `grade150_eco2`, configuration `nampula_dru_150`), at
 its own period of 6.667 ns. Release 1.2's figures come from run r28 (commit `b28eab5`, variant
 `depth_eco`, configuration `nampula_dru_depth_eco`), release 1.1's from run
 r25 (commit `cb5088a`, variant `eco2`) and release 1.0's from run r19,
@@ -150,23 +156,23 @@ unless a cell names another run. Run r28 also rebuilt release 1.1 and
 signed it off with r25's figures. `runs/runs.csv` lists every run, and
 `runs/*.rst` records each run that decided something.
 
-| Target (the specification's) | Release 1.3 (r31, development) | Release 1.2 (r28) | Release 1.1 (r25) | Release 1.0 (r19) |
+| Target (the specification's) | Release 1.3 (r33) | Release 1.2 (r28) | Release 1.1 (r25) | Release 1.0 (r19) |
 |---| --- |---|---|---|
-| `clk_core` 7.52 ns at the slow corner, 5% OCV, 225 ps setup uncertainty | 6.667 ns (the grade's goal): met in both modes at all three corners; worst +0.163 ns in func at the slow corner | met in both modes at all three corners; worst +0.208 ns | met in both modes at all three corners; worst +0.209 ns in func at the slow corner | +0.053 ns |
+| `clk_core` 7.52 ns at the slow corner, 5% OCV, 225 ps setup uncertainty | 6.667 ns (the grade's goal): met in both modes at all three corners; worst +0.056 ns in func at the slow corner | met in both modes at all three corners; worst +0.208 ns | met in both modes at all three corners; worst +0.209 ns in func at the slow corner | +0.053 ns |
 | hold at the fast corner, 50 ps uncertainty | met in both modes at all three corners, worst +0.050 ns | met in both modes at all three corners, worst +0.041 ns | met in both modes at all three corners, worst +0.038 ns | +0.052 ns |
-| scan shift 25 MHz | met; scan setup +1.295 ns | met | met (setup and hold in the scan mode) | met |
-| port budgets (3.0, 3.4, 4.9 ns), `sg13g2_buf_4` drivers, 20 fF loads | the same ns; sign-off's checks pass; port skew 0.375 ns | sign-off's checks pass; port skew 0.280 ns | sign-off's sdc, constrained, exceptions and clocks checks pass; port skew 0.281 ns of 0.5 in func at the slow corner | 0.242 ns |
+| scan shift 25 MHz | met; scan setup +1.486 ns | met | met (setup and hold in the scan mode) | met |
+| port budgets (3.0, 3.4, 4.9 ns), `sg13g2_buf_4` drivers, 20 fF loads | the same ns; sign-off's checks pass; port skew 0.362 ns | sign-off's checks pass; port skew 0.280 ns | sign-off's sdc, constrained, exceptions and clocks checks pass; port skew 0.281 ns of 0.5 in func at the slow corner | 0.242 ns |
 | full scan and clock gating | 5,151 flops in 8 chains of 643 and 644 that flush clean; 133 clock gates | unchanged: 5,151 flops in the same 8 chains, which flush clean; no spare flop taken | 5,151 flops, all `sg13g2_sdfrbp_1`, in 8 chains of 643 and 644 that flush clean in the routed netlist; 133 clock gates | 11 clock gates |
-| outline 1.5:1, starting utilization 53% | release 1.1's die; 62.79% routed without fill | unchanged (frozen outline, pins and base layers) | die 1,695.84 x 1,130.22 um (1.5005), unchanged; 62.80% routed without fill | 65.24% |
+| outline 1.5:1, starting utilization 53% | release 1.1's die; 62.78% routed without fill | unchanged (frozen outline, pins and base layers) | die 1,695.84 x 1,130.22 um (1.5005), unchanged; 62.80% routed without fill | 65.24% |
 | pin edges (depth north, color and ISP east) | release 1.1's pins from the pin file; abstract identical to release 1.1's | unchanged (frozen pins and pin order) | floorplan check passes | passes |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan check and sign-off's routing, DRC and LVS checks pass | the patch on Metal2 to Metal5; TopMetal1 and TopMetal2 unchanged (frozen) | floorplan check and sign-off's routing, DRC and LVS checks pass | pass |
-| static IR drop within 3% per rail | 0.099% at worst | 0.069% and 0.063% | 0.069% on VSS and 0.063% on VDD | 0.137% and 0.088% |
-| `workload` power at the typical corner, release 1.1 target at most 48.0 mW | 40.02 mW by sign-off; 51.86 mW with the row banks counted by their cycles (grade target 54.0 mW) | 36.32 mW by sign-off; 46.81 mW with the row banks counted by their cycles | 36.30 mW by sign-off (clock tree 9.62, registers 12.33, row banks 11.17, logic 3.18); 46.80 mW with the row banks counted by their cycles (21.59 mW) | 64.86 mW |
+| static IR drop within 3% per rail | 0.100% at worst | 0.069% and 0.063% | 0.069% on VSS and 0.063% on VDD | 0.137% and 0.088% |
+| `workload` power at the typical corner, release 1.1 target at most 48.0 mW | 40.01 mW by sign-off; 51.85 mW with the row banks counted by their cycles (grade target 54.0 mW) | 36.32 mW by sign-off; 46.81 mW with the row banks counted by their cycles | 36.30 mW by sign-off (clock tree 9.62, registers 12.33, row banks 11.17, logic 3.18); 46.80 mW with the row banks counted by their cycles (21.59 mW) | 64.86 mW |
 | slew, capacitance and fanout within Liberty's limits | met (sign-off's electrical check) | met; worst slew 0.528 ns, worst capacitance 60.3 fF, as in 1.1 | met; worst slew 0.528 ns on a row bank's `A_ADDR` (limit 0.595), worst capacitance 60.3 fF on a row bank's `A_DOUT` (limit 64) | 0.479 ns, 51.6 fF |
 | clock slew within 150 ps | 127 ps | 113 ps | 113 ps | 68 ps |
 | throughput, at most 3,030 cycles per 1,000 pixels | 2,999.4 (50.0 Mpixel/s) | 2,999.4 | 2,999.4 | 2,999.4 |
-| recurrence second cycle, worst routed slack per lane at the slow corner | to `A_ADDR` 1.162, 1.312, 1.039, 0.953 ns; first cycle 0.576, 0.483, 0.633, 0.471 ns; to the candidates 0.667, 0.915, 0.247, 0.718 ns | 1.613, 1.656, 1.675, 1.640 ns; first cycle 0.756, 0.693, 0.703, 0.775 ns | 1.613, 1.657, 1.675, 1.640 ns to `A_ADDR` (lanes 0 to 3); 0.756, 0.693, 0.703, 0.775 ns in the first cycle | 1.144, 1.398, 1.634, 1.100; first cycle 0.676 at least |
-| about 31,000 cells | 22,712 synthesized, 29,794 placed and routed with 324 spare cells | 29,653, the same cells; 17 spares taken | 21,097 synthesized without buffers and ties, 29,653 placed and routed with 324 spare cells (sign-off's count) | 23,517 and 32,244 |
+| recurrence second cycle, worst routed slack per lane at the slow corner | to `A_ADDR` 1.123, 1.334, 1.030, 0.973 ns; first cycle 0.579, 0.490, 0.639, 0.463 ns; to the candidates 0.690, 0.909, 0.239, 0.721 ns | 1.613, 1.656, 1.675, 1.640 ns; first cycle 0.756, 0.693, 0.703, 0.775 ns | 1.613, 1.657, 1.675, 1.640 ns to `A_ADDR` (lanes 0 to 3); 0.756, 0.693, 0.703, 0.775 ns in the first cycle | 1.144, 1.398, 1.634, 1.100; first cycle 0.676 at least |
+| about 31,000 cells | 22,712 synthesized, 29,781 placed and routed with 324 spare cells | 29,653, the same cells; 17 spares taken | 21,097 synthesized without buffers and ties, 29,653 placed and routed with 324 spare cells (sign-off's count) | 23,517 and 32,244 |
 | coverage 90% of lines and branches | 100% of lines, 98.8% of branches | 100% of lines, 98.8% of branches (with the ECO's cases) | 100% of lines, 98.8% of branches | 100%, 99.0% |
 | mutants | the same two survivors (93, 94) | 30 of 30 and 18 of 20 | 30 of 30 and 18 of 20 (bars 26 and 14) | the same |
 | DRC and LVS, no waiver | clean | clean | clean (DRC 1,881 s of the run) | clean |
@@ -212,33 +218,29 @@ points written from the old floorplan.
 
 ## What is closed and what is open
 
-Release 1.3 closed, from development runs r29 to r31: the reading of
-release 1.1 at 6.667 ns by class, the grade's copy and inputs, the fixed
-pins from release 1.1's pin file with their checks on the floorplan and on
-the abstract, the bank clock branches derived per lane and the ISP ready
-branch (specification, "Clocking of the 150 MHz grade"), the spare-word
-patch, the removal of repair's rebuffer chains, the power estimate after the
-tree with its bias, the review rows R6-1 to R6-5, SIGNOFF PASS of
-`nampula_dru_150` with its `--release`, and its project checks (scan flush,
-reset check, floorplan and spares, pins, recurrence at 0.15 ns, clock
-report, hand-off views, bank power at 54.0 mW, release 1.2's views against
-run r28's checksums, and the grade's bad-input cases). CI runs the grade's
-design, bench, coverage and mutant checks in its copy.
+Release 1.3 closed (runs r29 to r33): the reading of release 1.1 at
+6.667 ns by class, the grade's copy and inputs, the fixed pins from release
+1.1's pin file with their checks on the floorplan and on the abstract, the
+bank clock branches derived per lane and the ISP ready branch
+(specification, "Clocking of the 150 MHz grade"), the spare-word patch, the
+removal of repair's rebuffer chains, the power estimate after the tree with
+its bias, the review rows R6-1 to R6-5, the clean `make signoff` of the
+three releases with every project check of each (run r33), SIGNOFF PASS of
+`nampula_dru_150` with its `--release`, `runs/signoff.csv` renewed by that
+run, and CI on the release commit with the grade's design, bench, coverage
+and mutant checks in its copy.
 
 Release 1.3, open or weak:
 
-* No clean `make signoff` of the release commit has yet built releases 1.1,
-  1.2 and 1.3 together, so the grade's build beside release 1.1 at 8 and 6
-  threads, the survival of its results through the ECO's targets, and
-  `runs/signoff.csv` from such a run are not shown. The grade's rows in
-  `runs/signoff.csv` come from development run r31.
-* Run r31's copy was written from the work tree of this session, not from a
-  clean clone, and its bad-input cases and release 1.2 view check read run
-  r28's build of releases 1.1 and 1.2.
-* The grade's `m_isp_tready` paths keep 0.165 ns and its `m_isp_` outputs
-  0.219 ns; the two port budgets together leave about 0.4 ns to share
-  between them, so the ISP branch trades one for the other.
-* The port skew is 0.375 ns (0.280 ns in release 1.2), within sign-off's
+* The grade's worst setup path, `m_isp_tready` into `spare_valid`, keeps
+  0.056 ns in run r33 (0.165 ns in the development run r31 at eight
+  threads). The ready input's 4.9 ns budget and the outputs' 4.9 ns budget
+  leave about 0.4 ns between them, and the ISP branch trades one for the
+  other; the `m_isp_` outputs keep 0.214 ns.
+* The routed grade does not repeat between thread counts: at six threads
+  (r33) the first ECO round's hold repair cost 0.06 ns of setup that it did
+  not at eight (r31). Placement and the tree repeat.
+* The port skew is 0.362 ns (0.280 ns in release 1.2), within sign-off's
   clock check, because the bank and ISP branches spread the arrivals.
 * The tree builder still balances the gated against the free branches with
   delay buffers, and the read-data registers arrive at 2.2 to 2.4 ns.
@@ -246,6 +248,9 @@ Release 1.3, open or weak:
 * The power estimate after the tree propagates activity into the logic
   whose names differ from release 1.2's netlist, and its bias was measured
   once, on release 1.2's routed block.
+* The strict antenna deck of release 1.2 was not run on the grade's GDS.
+* Sign-off's DRC took 3,293 s for release 1.1 in r33 against 1,881 s in
+  r25, with CI running beside it for part of that time.
 
 Release 1.2 closed: the function change with its review rows R5-1 to R5-5
 (`doc/design_review.rst`), the RTL, model and case generator patch in `eco/`
