@@ -45,9 +45,15 @@ Cores and run time               8 and 6 threads; r33 341 min (release 1.1
                                  and 1.2 sign-off and checks 9,108 s, the
                                  grade's 4,413 s; DRC took 3,293 s for
                                  release 1.1 alone); release run 15 min 13 s
-CI                               ``.ci/run`` on a fresh clone of the commit
-                                 that first held this record, empty
-                                 ``HOME``, four cores: CI_RESULT
+CI                               ``.ci/run`` on a fresh clone of 2eb9675
+                                 (this record before its CI line), empty
+                                 ``HOME``, four cores: passed in 1,506 s,
+                                 with the grade's design, bench, coverage
+                                 and mutant checks in its copy
+Lock                             in the project, ``signoff run
+                                 signoff/nampula_dru_150.toml --only lock``
+                                 passed (2 items) and the base
+                                 configuration's lock check passed (3 items)
 ================================ ===========================================
 
 Verdict lines

@@ -26,7 +26,8 @@ in both recurrence cycles of every lane, and its abstract is release 1.1's
 file byte for byte. Release 1.2's hand-off views came out with run r28's
 checksums in the same run. The grade's `signoff run --release` on r33's
 database gave SIGNOFF PASS (30 checks, record and goals among them).
-`runs/release_1.3.rst` records the release and the CI run on its record commit,
+CI passed on `2eb9675`, the commit with these records, in 1,506 s.
+`runs/release_1.3.rst` records the release,
 `runs/r33_make_signoff.rst` the run, `runs/r29_grade_reading.rst` the
 reading of release 1.1 at 6.667 ns, `runs/r30_grade_tree.rst` the three tree
 variants, and `runs/r31_grade_route.rst` the development run.
