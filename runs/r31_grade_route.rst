@@ -3,7 +3,7 @@ Run r31: the grade routed and signed off (development run)
 
 Run r31 took variant a3 of run r30 (commit ``1b0ae50``, the sources and flow
 of the grade) through global and detailed routing, the final stage and both
-ECO rounds, at 8 threads in this session's ``build/``, and signed it off
+ECO rounds, at 8 threads in a development ``build/``, and signed it off
 from the grade's copy with ``make grade-signoff SIGNOFF_ARGS=--record``. It
 is a development run: the copy was written from the work tree, not from a
 clean clone, and release 1.1 was not rebuilt beside it.
