@@ -200,7 +200,10 @@ so they were reviewed again in the same way, from the specification alone.
        saw it, so pairing stayed one frame early.
      - serious
      - Re-pair when a frame start is taken while depth already leads by one
-       frame.
+       frame. A ``color_frame`` lost while the block holds the depth stream
+       is not seen, since the frame start after it is taken only after the
+       next ``color_frame``. Each color frame then pairs with the depth frame
+       before its own until a reset or another re-pair.
      - ``repairing``
    * - R3-6
      - A row begun in ``RUN`` and still stored at a re-pair kept its tag and

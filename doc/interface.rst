@@ -162,16 +162,19 @@ outcome.
 
 **Rows of the wrong count.** Row j of depth frame c serves line j of color
 frame c. Depth rows past the last line of their color frame are dropped
-unsearched once the next ``color_frame`` has arrived. Lines past the last
-row of their depth frame get a row of zeros once the next depth frame has
-started, or once the block re-pairs (below). A row that is still held
-behind the block's own stall is never replaced by zeros.
+unsearched once the next ``color_frame`` has arrived, one word a cycle and
+one more cycle a row, and the next depth frame is taken only after them.
+Lines past the last row of their depth frame get a row of zeros once the next
+depth frame has started, or once the block re-pairs (below). A row that is
+still held behind the block's own stall is never replaced by zeros.
 
 **Outstanding requests.** A request is outstanding from its ``color_line``
 until the block has started to send its row, which happens when a stored row or
 the decision for zeros is there and the output stage has room. The output
-stage holds up to four rows, so the ISP may see a row up to four rows after
-its request stopped being outstanding.
+stage holds up to four rows that it has not yet passed to its output
+converter, and up to 23 words behind them, so the ISP may see a row after up
+to four rows and 23 words whose requests ended before it (27 rows of one
+pixel).
 
 **Re-pairing.** The block starts pairing again in any of these cases:
 
@@ -185,7 +188,11 @@ its request stopped being outstanding.
 * A frame start pixel is taken while the depth port has already started one
   more frame than there have been color frames (a ``color_frame`` was lost). That
   pixel is dropped. A ``color_frame`` within 4 cycles of the pixel may or may
-  not count before it, so the order is free there.
+  not count before it, so the order is free there. A ``color_frame`` lost
+  while the block holds the depth stream is not seen, because the frame start
+  after it is taken only after the next ``color_frame``. From then on each
+  color frame pairs with the depth frame before its own, until a reset or
+  another re-pair.
 
 Every outstanding request is then answered with a row of zeros, in order,
 and a ``color_line`` in the same cycle as a re-pairing ``color_frame`` is
@@ -209,13 +216,18 @@ Stalls
 ------
 
 ``s_depth_tready`` is low while the writer FIFO has no free slot for another
-word, and while two frame starts already wait for their rows. The FIFO fills
-when neither of the two row banks can take the next row.
+word, and while two frame starts already wait for their rows. The writer
+takes one word a cycle. It spends one more cycle beginning each row and one
+on each four columns that it pads. The FIFO fills by what these cost, as well
+as when neither bank can take the next row. With a word offered in every
+cycle, ``s_depth_tready`` is low for one cycle a row, and a 640-pixel row
+takes 641 cycles.
 ``m_isp_tready`` may be low for any number of cycles. The block keeps every
 row and request meanwhile, within the limits above. When the ISP takes a word
-in every cycle, rows follow one another with no gap, and the block sends one
-pixel every three cycles on average with four lanes (see the specification,
-section "Throughput").
+in every cycle, rows of more than 2 x ``LANES`` columns follow one another
+with no gap, and a narrower row can take up to 6 cycles more. The block sends
+one pixel every three cycles on average with four lanes (see the
+specification, section "Throughput").
 
 Reset
 -----
@@ -256,7 +268,11 @@ frame start within 4 cycles of the              order free (see "Pairing after r
 ``color_frame`` of pairing step 1
 depth frame start and the ``color_frame`` that  the depth frame counts as started if its frame start
 checks it for re-pairing                        pixel was taken at least 4 cycles before; closer, the
-                                                order is free
+                                                order is free, and where that frame start is too close
+                                                to know whether it counts, the rows of zeros may take
+                                                either frame's width
+``color_line`` and a frame start pixel that     up to the pixel's cycle the line is a request, answered
+re-pairs                                        with a row of zeros, and after it the line is ignored
 ``rst_n`` during a transfer on either stream    the transfer is abandoned; ``s_depth_tready`` and
                                                 ``m_isp_tvalid`` fall at once, since the reset is
                                                 asserted asynchronously

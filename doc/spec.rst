@@ -313,7 +313,9 @@ No pipeline stalls from a port. Stalls travel as registered credit counts:
   cycle while the writer drains it. The loop is 19 cycles (port register,
   configuration stage, converter latency 14, the writer's head register, the
   credit return and the ``s_depth_tready`` register), and the FIFO holds 20
-  words.
+  words. The writer spends one more cycle beginning each row and one on each
+  four columns that it pads, and the FIFO fills by what these cost, as well
+  as when neither bank can take the next row.
 * The frame descriptors wait in a two-entry queue between ``dru_config`` and
   the writer, with its own credit, so the port also stops while two frame
   starts wait for their rows.
@@ -334,11 +336,12 @@ Each lane finishes one pixel every 12 cycles, so ``LANES`` lanes give one
 pixel every 12 / ``LANES`` cycles. Four lanes give one pixel every three
 cycles, 44.3 Mpixel/s at 133 MHz, against 18.4 Mpixel/s for
 640 x 480 at 60 frames per second. The writer takes a word every cycle and
-fills a 640-pixel row in 640 cycles, while its search takes 1,920, so a stored
-row is always waiting for the lanes. Rows follow each other with no gap, which
-gives 3,000 cycles for every 1,000 output pixels. The bench's workload run
-measures this figure (``cycles_per_kpixel``), and the specification's limit is
-3,030.
+one more cycle to begin each row, so it fills a 640-pixel row in 641 cycles,
+while its search takes 1,920, and a stored row is always waiting for the
+lanes. Rows of more than 2 x ``LANES`` columns follow each other with no gap,
+which gives 3,000 cycles for every 1,000 output pixels, and a narrower row can
+take up to 6 cycles more. The bench's workload run measures this figure
+(``cycles_per_kpixel``), and the specification's limit is 3,030.
 
 Reset and test
 --------------
@@ -564,14 +567,14 @@ longer needs a delay cell on the search address (release 1.1 had one of
 0.834 ns in lane 2), and the address hold check stays. The lanes' branches
 of run r30 (tree estimate):
 
-==== ============================ ================ ========== ======= ===========
-Lane Tap                          Read-data clock  Bank clock Skew    First cycle
-==== ============================ ================ ========== ======= ===========
-0    ``clknet_2_1_0_clk_core_regs`` 2.474 ns         2.160 ns   0.314 ns 0.540 ns
-1    ``clknet_3_6_0_clk_core_regs`` 2.399 ns         2.170 ns   0.228 ns 0.449 ns
-2    ``clknet_2_0_0_clk_core_regs`` 2.522 ns         2.247 ns   0.276 ns 0.572 ns
-3    ``clknet_2_2_0_clk_core_regs`` 2.472 ns         2.227 ns   0.245 ns 0.438 ns
-==== ============================ ================ ========== ======= ===========
+==== ================================ =============== ========== ======== ===========
+Lane Tap                              Read-data clock Bank clock Skew     First cycle
+==== ================================ =============== ========== ======== ===========
+0    ``clknet_2_1_0_clk_core_regs``   2.474 ns        2.160 ns   0.314 ns 0.540 ns
+1    ``clknet_3_6_0_clk_core_regs``   2.399 ns        2.170 ns   0.228 ns 0.449 ns
+2    ``clknet_2_0_0_clk_core_regs``   2.522 ns        2.247 ns   0.276 ns 0.572 ns
+3    ``clknet_2_2_0_clk_core_regs``   2.472 ns        2.227 ns   0.245 ns 0.438 ns
+==== ================================ =============== ========== ======== ===========
 
 **ISP ready branch.** ``m_isp_tready`` has an input budget of 4.9 ns, which
 leaves 1.767 ns of the period, 1.19 ns after uncertainty and the scan flop's
