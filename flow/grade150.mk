@@ -266,6 +266,17 @@ grade-bank-power:
 	  --instances $(GRADE_SIGNOFF_DIR)/power/instances.tsv --run $(GRADE_RUN) --limit-mw $(GRADE_POWER_TARGET) \
 	  $(if $(GRADE_BANK_OUT),--out $(GRADE_BANK_OUT)) | tee $(GRADE_REPORTS)/bank_power.log
 
+# Run a check that must fail, and require its log, in the folder that the
+# shell variable bad names, to name the cause
+define expect_fail_sh
+misses=0; expect_fail() { \
+  local name=$$1 pattern=$$2; shift 2; \
+  if "$$@" >$$bad/$$name.log 2>&1; then echo "MISS  $$name: the check passed"; misses=$$((misses + 1)); \
+  elif ! grep -q -- "$$pattern" $$bad/$$name.log; then \
+    echo "MISS  $$name: failed without '$$pattern' (see $$bad/$$name.log)"; misses=$$((misses + 1)); \
+  else echo "OK    $$name: $$(grep -m1 -- "$$pattern" $$bad/$$name.log)"; fi; }
+endef
+
 # Each grade check fails on a bad input: a patch that does not apply (in a
 # copy of its own, so the grade's copy stays), release 1.1's layout at the
 # grade's period, a changed release 1.2 view, and a power limit below the
@@ -276,12 +287,7 @@ RELEASE_11_SIGNOFF ?= $(CURDIR)/build/signoff/nampula_dru
 grade-test-checks:
 	rm -rf $(GRADE_BAD)
 	mkdir -p $(GRADE_BAD)/views
-	@misses=0; expect_fail() { \
-	  local name=$$1 pattern=$$2; shift 2; \
-	  if "$$@" >$(GRADE_BAD)/$$name.log 2>&1; then echo "MISS  $$name: the check passed"; misses=$$((misses + 1)); \
-	  elif ! grep -q -- "$$pattern" $(GRADE_BAD)/$$name.log; then \
-	    echo "MISS  $$name: failed without '$$pattern' (see $(GRADE_BAD)/$$name.log)"; misses=$$((misses + 1)); \
-	  else echo "OK    $$name: $$(grep -m1 -- "$$pattern" $(GRADE_BAD)/$$name.log)"; fi; }; \
+	@bad=$(GRADE_BAD); $(expect_fail_sh); \
 	expect_fail patch_does_not_apply "FAIL: eco/faults/ones_valid.patch does not apply" \
 	  $(MAKE) --no-print-directory grade-copy GRADE=$(GRADE_BAD)/grade GRADE_PATCHES=eco/faults/ones_valid.patch; \
 	expect_fail recurrence_release_1.1 "RECURRENCE FAIL" \
@@ -295,6 +301,43 @@ grade-test-checks:
 	  $(MAKE) --no-print-directory grade-bank-power GRADE_REPORTS=$(GRADE_BAD)/reports GRADE_POWER_TARGET=10.0; \
 	((misses == 0)) || { echo "FAIL: $$misses grade checks passed a bad input"; exit 1; }; \
 	echo "PASS every grade check failed on its bad input"
+
+# The grade's placement as CI judges it, besides the placement checks of
+# grade-place: sign-off's constraint and tap checks, the floorplan and scan
+# targets with release 1.1's settings under the grade's, and a shift through
+# every chain
+GRADE_PLACED   := $(GRADE_RESULTS)/3_place.odb
+GRADE_BAD_PLACE := $(GRADE)/bad_placement
+
+.PHONY: grade-early grade-check-floorplan grade-scan-flush grade-place-test-checks
+grade-early: grade-tree
+	cd $(GRADE_TREE) && signoff run $(GRADE_CONFIG) --early $(GRADE_PLACED)
+
+grade-check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --results $(GRADE_RESULTS) --config flow/config.mk \
+	  --config flow/grade150_config.mk
+
+grade-scan-flush:
+	scripts/scan_flush.sh --out $(GRADE)/scan_placed $(GRADE_PLACED)
+
+# The grade's placement checks fail on bad inputs: its flow SDC with one port
+# pattern that matches nothing, and its placement with the lane column
+# channel 10 um short
+grade-place-test-checks: views
+	rm -rf $(GRADE_BAD_PLACE)
+	mkdir -p $(GRADE_BAD_PLACE)
+	sed '0,/get_ports m_isp_tready\]/s//get_ports m_isp_ready]/' $(GRADE_SDC) > $(GRADE_BAD_PLACE)/unmatched.sdc
+	openroad -no_splash -python -exit tests/cases/narrow_channel.py $(GRADE_PLACED) \
+	  $(GRADE_BAD_PLACE)/narrow.odb 10 > $(GRADE_BAD_PLACE)/narrow_make.log 2>&1
+	@bad=$(GRADE_BAD_PLACE); $(expect_fail_sh); \
+	expect_fail place_unmatched "matches nothing: get_ports m_isp_ready" \
+	  env RESULTS_DIR=$(GRADE_RESULTS) NAMPULA_SDC=$(GRADE_BAD_PLACE)/unmatched.sdc SRAM_VIEWS=$(VIEWS) \
+	  $(GRADE_OPENROAD) flow/scripts/check_place.tcl; \
+	expect_fail floorplan_narrow_channel "FAIL  channel between lane columns 110" \
+	  $(PYTHON) scripts/check_floorplan.py --results $(GRADE_RESULTS) --config flow/config.mk \
+	  --config flow/grade150_config.mk --placed-db $(GRADE_BAD_PLACE)/narrow.odb; \
+	((misses == 0)) || { echo "FAIL: $$misses grade placement checks passed a bad input"; exit 1; }; \
+	echo "PASS every grade placement check failed on its bad input"
 
 # Draw the grade's routed block for the README
 .PHONY: grade-picture

@@ -12,7 +12,10 @@ CHAINS = 8
 ASPECT = (1.49, 1.51)
 UTILIZATION = (52.0, 54.0)
 HALO_UM = 20.0
-COLUMN_CHANNEL_UM = 60.0
+# The write bus runs down the column channel. At 60 um the router sent write
+# bus bits round the east end of the array, so the channel is held to its
+# planned width, within the one site that macro placement snaps by.
+COLUMN_CHANNEL_UM = 120.0
 TOP_SIGNAL_LAYER = "Metal5"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ORIENT = {0: "R0", 1: "MX"}
@@ -191,8 +194,12 @@ def check_macros(block):
     if len(boxes) == 8:
         west = max(boxes[(lane, bank)].xMax() for lane in (0, 2) for bank in (0, 1))
         east = min(boxes[(lane, bank)].xMin() for lane in (1, 3) for bank in (0, 1))
-        gap = um(block, east - west)
-        item(gap >= COLUMN_CHANNEL_UM, f"channel between lane columns {gap:.2f} um, at least {COLUMN_CHANNEL_UM:g}")
+        planned = int(round(COLUMN_CHANNEL_UM * block.getDbUnitsPerMicron()))
+        site = block.getRows()[0].getSite().getWidth()
+        item(planned - site <= east - west <= planned + site,
+             f"channel between lane columns {um(block, east - west):.2f} um, "
+             f"{COLUMN_CHANNEL_UM:g} um within one site "
+             f"({um(block, planned - site):.2f}..{um(block, planned + site):.2f})")
         lower_top = max(boxes[(lane, bank)].yMax() for lane in (2, 3) for bank in (0, 1))
         upper_bottom = min(boxes[(lane, bank)].yMin() for lane in (0, 1) for bank in (0, 1))
         item(upper_bottom > lower_top, "lanes 0 and 1 stand above lanes 2 and 3")

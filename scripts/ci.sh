@@ -76,4 +76,19 @@ scripts/test_checks.sh
 step "ECO checks fail on bad inputs"
 make eco-test-checks NUM_CORES="$NUM_CORES"
 
+step "grade flow through placement, with its checks"
+make grade-synth grade-floorplan grade-place GRADE_CORES="$NUM_CORES"
+
+step "grade sign-off: constraints before routing"
+make grade-early
+
+step "grade floorplan and scan targets"
+make grade-check-floorplan
+
+step "grade scan shift through every chain"
+make grade-scan-flush
+
+step "grade placement checks fail on bad inputs"
+make grade-place-test-checks GRADE_CORES="$NUM_CORES"
+
 step "done"

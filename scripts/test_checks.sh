@@ -66,6 +66,13 @@ expect_fail floorplan_rotated "FAIL  lane 1 bank 0 is R180" \
   python3 scripts/check_floorplan.py --results "$RESULTS" --config flow/config.mk \
   --placed-db "$SCRATCH/rotated.odb"
 
+# Floorplan check: the lane column channel 10 um short of its 120 um
+openroad -no_splash -python -exit tests/cases/narrow_channel.py "$RESULTS/3_place.odb" "$SCRATCH/narrow.odb" 10 \
+  >"$SCRATCH/narrow.log" 2>&1
+expect_fail floorplan_narrow_channel "FAIL  channel between lane columns 110" \
+  python3 scripts/check_floorplan.py --results "$RESULTS" --config flow/config.mk \
+  --placed-db "$SCRATCH/narrow.odb"
+
 # Floorplan check: no database at all
 expect_fail floorplan_missing "FAIL  cannot read" \
   python3 scripts/check_floorplan.py --results "$SCRATCH/nowhere" --config flow/config.mk
