@@ -219,6 +219,28 @@ points written from the old floorplan.
 
 ## What is closed and what is open
 
+Since release 1.3: CI reads the grade's own inputs. It takes the grade's
+copy through synthesis, the floorplan (with the pin check against release
+1.1's pin file) and placement, with the placement checks that release 1.1's
+base gets on the grade's flow SDC, then runs `signoff run
+signoff/nampula_dru_150.toml --early` on that placement (which reads the
+grade's function and scan SDCs), the floorplan and scan check and the scan
+flush. The floorplan check now holds the channel between the lane columns
+to the specification's 120 um within one site (119.52 to 120.48 um, read
+120.16 um on both placements), where it allowed 60 um before. Both checks
+were seen to fail on bad inputs: the grade's flow SDC with the
+`m_isp_tready` pattern misspelt, and placements of the base and the grade
+with lanes 1 and 3 moved 10 um west (110.16 um). The `--early` run is
+sign-off's own, which the project does not test on bad inputs. CI
+(`.ci/run` on a fresh clone with an empty `HOME`, four threads) passed on
+`dc85eb7`, the commit with these checks, in 1,289 s, of which the grade's
+placement and its checks took 371 s. The
+interface and specification now state the output stage's capacity in rows
+and words, the writer's cycles per row and padded word, the extra cycles of
+rows of up to 2 x `LANES` columns, why a lost `color_frame` is not seen
+while the block holds the depth stream, how fast rows past the last line
+are dropped, and two outcomes of events that meet at a re-pair.
+
 Release 1.3 closed (runs r29 to r33): the reading of release 1.1 at
 6.667 ns by class, the grade's copy and inputs, the fixed pins from release
 1.1's pin file with their checks on the floorplan and on the abstract, the
@@ -305,9 +327,10 @@ the clock tree report after the tree stage (`make clock-tree`), the ECO
 round check, the enable activity table, the spare cell table and search,
 and the row bank power estimate with the cause of its difference from
 sign-off's figure.
-Each own check was seen to fail on a bad input (a rotated macro, a wrong
-layer, a missing database or SPEF, a lane without a path, a Liberty without
-a pin or an arc, among others). `signoff/pending` is empty.
+Each own check was seen to fail on a bad input (a rotated macro, a narrowed
+column channel, a wrong layer, a misspelt SDC port, a missing database or
+SPEF, a lane without a path, a Liberty without a pin or an arc, among
+others). `signoff/pending` is empty.
 
 Open: nothing in `signoff/pending`. With `LANES` = 4 the recurrence keeps at
 least 0.693 ns of the 7.52 ns period (9.2%) at the slow corner, in lane 1's
@@ -396,7 +419,7 @@ and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI run: the model checks, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, the recurrence report, the four-state reset check and the scan flush |
+| `make ci` | the CI run: the model checks, sign-off's lock, design, bench, coverage and mutant checks of the three releases, release 1.1's flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, the recurrence report, the four-state reset check, the scan flush and the bad-input cases, then the same placement checks, `--early` run, floorplan and scan check and scan flush on the grade's own placement, with its bad-input cases |
 | `make signoff` | every stage from the sources to GDS, both ECO rounds (each checked against its input), the release 1.2 change, the release 1.3 grade built beside release 1.1 (`NUM_CORES` and `GRADE_CORES` threads, 8 and 6 by default), the full sign-off run of the three releases, and the project's own checks, hand-off views and bad-input cases on each; it took 2 h 18 min on eight cores in r28 for releases 1.1 and 1.2 (1 h 30 min for release 1.1 alone in r25) |
 | `tests/run_bench.sh` | the twelve bench runs in Verilator, with a pass count |
 | `python3 -m unittest discover -s model` | the reference model's own checks |
@@ -417,6 +440,7 @@ and Python 3.
 | `make grade-copy` | release 1.3's copy of the tree in `build/grade150/tree`: the depth patch and the grade's own patches applied with no fuzz, the ECO's cases generated, the model checks run, and its `build/` linked to `build/grade150/work` |
 | `make grade-build GRADE_CORES=6` | every stage of the grade from its copy (`grade-synth`, `grade-floorplan`, `grade-place`, `grade-cts`, `grade-grt`, `grade-route`, `grade-final`, `grade-eco`, `grade-eco2`, each runnable alone; variants `grade150`, `grade150_eco`, `grade150_eco2`) |
 | `make grade-function` | the grade configuration's design, bench, coverage and mutant checks in the copy, as CI runs them |
+| `make grade-early`, `make grade-check-floorplan`, `make grade-scan-flush`, `make grade-place-test-checks` | on the grade's placement (after `grade-place`), as CI runs them: `signoff run --early` from the copy, the floorplan and scan check with release 1.1's settings under the grade's, the scan shift through every chain, and the placement and floorplan checks on their bad inputs |
 | `make grade-signoff` | sign-off of release 1.3 in the copy (`SIGNOFF_ARGS=--record` brings its rows back to `runs/signoff.csv`) |
 | `make grade-power-estimate` | the power estimate after the tree stage at the typical corner, with the row banks counted by their cycles, against 53.0 mW plus the estimate's bias |
 | `make grade-handoff`, `make grade-check-lef`, `make grade-check-pins` | the grade's hand-off views in `build/grade150/work/handoff/` with their consistency check and checksums, and its abstract and floorplan pins against release 1.1's |
