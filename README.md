@@ -227,7 +227,9 @@ signoff/nampula_dru_150.toml --early` on that placement (which reads the
 grade's function and scan SDCs), the floorplan and scan check and the scan
 flush. The floorplan check now holds the channel between the lane columns
 to the specification's 120 um within one site (119.52 to 120.48 um, read
-120.16 um on both placements), where it allowed 60 um before. Both checks
+120.16 um on both placements), where it allowed 60 um before. No
+`make signoff` has run since, so the routed databases of the three releases
+have not yet been read by the changed check. Both checks
 were seen to fail on bad inputs: the grade's flow SDC with the
 `m_isp_tready` pattern misspelt, and placements of the base and the grade
 with lanes 1 and 3 moved 10 um west (110.16 um). The `--early` run is
