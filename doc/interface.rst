@@ -225,7 +225,8 @@ takes 641 cycles.
 ``m_isp_tready`` may be low for any number of cycles. The block keeps every
 row and request meanwhile, within the limits above. When the ISP takes a word
 in every cycle, rows of more than 2 x ``LANES`` columns follow one another
-with no gap, and a narrower row can take up to 6 cycles more. The block sends
+with no gap, and a narrower row can take up to 12 cycles more, 6 a row on
+average. The block sends
 one pixel every three cycles on average with four lanes (see the
 specification, section "Throughput").
 

@@ -340,7 +340,7 @@ one more cycle to begin each row, so it fills a 640-pixel row in 641 cycles,
 while its search takes 1,920, and a stored row is always waiting for the
 lanes. Rows of more than 2 x ``LANES`` columns follow each other with no gap,
 which gives 3,000 cycles for every 1,000 output pixels, and a narrower row can
-take up to 6 cycles more. The bench's workload run measures this figure
+take up to 12 cycles more, 6 a row on average. The bench's workload run measures this figure
 (``cycles_per_kpixel``), and the specification's limit is 3,030.
 
 Reset and test

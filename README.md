@@ -219,29 +219,23 @@ points written from the old floorplan.
 
 ## What is closed and what is open
 
-Since release 1.3: CI reads the grade's own inputs. It takes the grade's
-copy through synthesis, the floorplan (with the pin check against release
-1.1's pin file) and placement, with the placement checks that release 1.1's
-base gets on the grade's flow SDC, then runs `signoff run
-signoff/nampula_dru_150.toml --early` on that placement (which reads the
-grade's function and scan SDCs), the floorplan and scan check and the scan
-flush. The floorplan check now holds the channel between the lane columns
-to the specification's 120 um within one site (119.52 to 120.48 um, read
-120.16 um on both placements), where it allowed 60 um before. No
-`make signoff` has run since, so the routed databases of the three releases
-have not yet been read by the changed check. Both checks
-were seen to fail on bad inputs: the grade's flow SDC with the
-`m_isp_tready` pattern misspelt, and placements of the base and the grade
-with lanes 1 and 3 moved 10 um west (110.16 um). The `--early` run is
-sign-off's own, which the project does not test on bad inputs. CI
-(`.ci/run` on a fresh clone with an empty `HOME`, four threads) passed on
-`dc85eb7`, the commit with these checks, in 1,289 s, of which the grade's
-placement and its checks took 371 s. The
-interface and specification now state the output stage's capacity in rows
-and words, the writer's cycles per row and padded word, the extra cycles of
-rows of up to 2 x `LANES` columns, why a lost `color_frame` is not seen
-while the block holds the depth stream, how fast rows past the last line
-are dropped, and two outcomes of events that meet at a re-pair.
+Since release 1.3, CI also takes the grade's copy through synthesis, the
+floorplan (with the pin check against release 1.1's pin file) and placement,
+with the placement checks that release 1.1's base gets, on the grade's flow
+SDC. It then runs `signoff run signoff/nampula_dru_150.toml --early` on that
+placement (which reads the grade's function and scan SDCs), the floorplan
+and scan check, and the scan flush through all 8 chains. The floorplan check
+holds the channel between the lane columns to the specification's 120 um
+within one site (119.52 to 120.48 um); the base and the grade placements
+read 120.16 um in CI on `dc85eb7`. Both checks are seen to fail on bad
+inputs in CI: the grade's flow SDC with the `m_isp_tready` pattern misspelt,
+and placements of the base and the grade with lanes 1 and 3 moved 10 um west
+(110.16 um). The `--early` run is sign-off's own, which the project does not
+test on bad inputs. CI (`.ci/run` on a fresh clone with an empty `HOME`,
+four threads) passed on `dc85eb7` in 1,289 s, of which the grade's placement
+and its checks took 371 s. Not run yet: no `make signoff` has run with this
+floorplan check, so the routed databases of the three releases have not been
+read by it.
 
 Release 1.3 closed (runs r29 to r33): the reading of release 1.1 at
 6.667 ns by class, the grade's copy and inputs, the fixed pins from release
